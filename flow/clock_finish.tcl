@@ -59,10 +59,75 @@ dict for {name net_name} $sram_clock_nets {
 }
 global_connect
 
+# REGISTER TREE BALANCE
+# The tree builder hangs the clock gates on a tree of their own and delays the tree of the ungated
+# registers to match it. It overshoots, and the ungated registers (ports, reset, control) arrive
+# about 30 ps after the gated ones, so every path between the two misses hold by that much. The
+# delay buffers above the register tree are taken out one by one while that lowers the difference.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+proc gated_sink {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} { return 1 }
+    if {![is_clock_buffer [$driver getInst]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set gated_pins {}
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {[gated_sink $iterm]} { lappend gated_pins [get_pins [$inst getName]/CLK] } else { lappend free_pins [get_pins [$inst getName]/CLK] }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_delay_chain {} {
+  set chain {}
+  set root [[ord::get_db_block] findInst clkbuf_regs_0_clk]
+  if {$root eq "NULL"} { return $chain }
+  set net [[$root findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+set difference [expr {[mean_arrival $free_pins] - [mean_arrival $gated_pins]}]
+utl::info FLW 923 [format "ungated registers arrive %.1f ps after the gated ones, %d delay buffers above them" \
+  $difference [llength [register_delay_chain]]]
+while {[llength [set chain [register_delay_chain]]]} {
+  set last [lindex $chain 0]
+  set name [$last getName]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {$difference < $delay / 2} break
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] { if {[$iterm getInst] ne $last} { lappend loads $iterm } }
+  odb::dbInst_destroy $last
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  set difference [expr {[mean_arrival $free_pins] - [mean_arrival $gated_pins]}]
+  utl::info FLW 924 [format "%s (%.1f ps) taken out, the difference is %.1f ps" $name $delay $difference]
+}
+
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the registers, so the constraints are read
-# again now that the tree exists.
-set ::clock_tree_built 1
+# again now that the tree is final.
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper

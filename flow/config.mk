@@ -51,7 +51,6 @@ export POST_IO_PLACEMENT_TCL = flow/pin_restore.tcl
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
 
 # DETAILED PLACEMENT
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
@@ -61,6 +60,9 @@ export PLACE_REPAIR_ITERATIONS = 1000
 export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# A scan hop from QN to the next SI has about 16 ps of hold slack at FF with no skew, after the
+# 8 ps uncertainty. A margin near that would buffer every hop whose capture clock is late.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_DETAIL_ROUTE_TCL = flow/supply_check.tcl

@@ -6,12 +6,33 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set domain [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $domain]
   }
 }
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 if {$total < $chain_count} { utl::error FLW 911 "only $total scan flip-flops for $chain_count chains" }
+
+# Each clock gate's branch of the tree arrives at its own time, so a hop between two gates can
+# miss hold by their difference. Inside each half stripe the flops of one gate are stitched
+# together, gate after gate in the order of their mean height.
+proc order_by_domain {entries decreasing} {
+  set groups [dict create]
+  foreach entry $entries { dict lappend groups [lindex $entry 3] $entry }
+  set ranked {}
+  dict for {domain members} $groups {
+    set sum 0
+    foreach entry $members { incr sum [lindex $entry 1] }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set order {}
+  foreach group [lsort -real $direction -index 0 $ranked] {
+    set order [concat $order [lsort -integer $direction -index 1 [lindex $group 1]]]
+  }
+  return $order
+}
 
 # CHAINS
 # Each chain takes a vertical stripe of the die, runs north along its west half and back south
@@ -23,8 +44,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
   set half [expr {$length / 2}]
-  set order [concat [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]]
+  set order [concat [order_by_domain [lrange $stripe 0 [expr {$half - 1}]] 0] \
+    [order_by_domain [lrange $stripe $half end] 1]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach entry $order {
