@@ -26,7 +26,7 @@ define stage
 	@$(STAMPS) record $(RESULTS)
 endef
 
-.PHONY: synth units floorplan place cts route final scan_shift signoff ci clean model xprop
+.PHONY: synth units floorplan place cts route final scan_shift views signoff signoff_checks ci clean model xprop
 
 synth:
 	$(call stage,synth)
@@ -55,6 +55,34 @@ SCAN_DATABASE ?= $(RESULTS)/3_place.odb
 scan_shift:
 	scripts/scan_shift/run.sh $(SCAN_DATABASE) build/scan_shift/$(FLOW_VARIANT)
 
+# HAND-OFF VIEWS
+# The views are written in ORFS's environment, since only its make resolves the platform's library
+# lists and extraction rules. Every session is pinned to four threads. A step that fails does not
+# stop the others, and the target fails at the end and names it.
+VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
+VIEWS_FOLDER = build/views
+VIEW = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_FOLDER=$(VIEWS_FOLDER) \
+  $(ORFS) NUM_CORES=4 LOG_DIR=$(VIEWS_FOLDER)/logs run
+views:
+	@test -s $(VIEWS_DATABASE) || { echo "views: $(VIEWS_DATABASE) is missing" >&2; exit 1; }
+	rm -rf $(VIEWS_FOLDER)
+	mkdir -p $(VIEWS_FOLDER)/logs
+	@failed=""; \
+	if test -s $(VIEWS_DATABASE:.odb=.gds); then cp $(VIEWS_DATABASE:.odb=.gds) $(VIEWS_FOLDER)/caroni_imd.gds; \
+	else echo "views: $(VIEWS_DATABASE:.odb=.gds) is missing" >&2; failed="$$failed gds"; fi; \
+	$(VIEW) RUN_SCRIPT=flow/views/spef.tcl RUN_LOG_NAME_STEM=spef || failed="$$failed spef"; \
+	$(VIEW) RUN_SCRIPT=flow/views/netlist.tcl RUN_LOG_NAME_STEM=netlist || failed="$$failed netlist"; \
+	$(VIEW) RUN_SCRIPT=flow/views/abstract.tcl RUN_LOG_NAME_STEM=abstract || failed="$$failed abstract"; \
+	for corner in slow fast; do \
+	  VIEWS_CORNER=$$corner $(VIEW) RUN_SCRIPT=flow/views/liberty.tcl RUN_LOG_NAME_STEM=liberty_$$corner \
+	    || failed="$$failed liberty_$$corner"; \
+	done; \
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode $(VIEW) RUN_SCRIPT=flow/views/sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    || failed="$$failed sdc_$$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "views written to $(VIEWS_FOLDER)"
+
 # OWN CHECKS
 model:
 	python3 model/test_model.py
@@ -62,14 +90,25 @@ model:
 xprop:
 	scripts/xprop/run.sh
 
+# The whole sign-off: every result is rebuilt from the committed files, then the sign-off command
+# and each own check run, one after the other, even when an earlier one fails. The target fails
+# at the end if any of them failed, and names them.
 signoff:
-	rm -rf $(WORK)/results/asap7/caroni_imd/base $(WORK)/logs/asap7/caroni_imd/base \
-	  $(WORK)/objects/asap7/caroni_imd/base $(WORK)/reports/asap7/caroni_imd/base
+	rm -rf $(WORK)/results/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(FLOW_VARIANT) \
+	  $(WORK)/objects/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/reports/asap7/caroni_imd/$(FLOW_VARIANT)
 	$(MAKE) --no-print-directory final
-	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG)
-	openroad -no_splash -exit -threads $(NUM_CORES) -db $(RESULTS)/6_final.odb scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory model xprop
+	$(MAKE) --no-print-directory signoff_checks
+
+signoff_checks:
+	@failed=""; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	openroad -no_splash -exit -threads $(NUM_CORES) -db $(RESULTS)/6_final.odb scripts/check_floorplan.tcl \
+	  || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory model || failed="$$failed model"; \
+	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "all sign-off steps passed"
 
 ci:
 	$(MAKE) --no-print-directory model xprop

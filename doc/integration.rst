@@ -87,25 +87,59 @@ Hand-off views
 --------------
 
 Both revisions, the base design and the final drop with 8x8 SATD, come
-with the same views in the same outline and pins.
+with the same views in the same outline and pins. ``make views`` writes
+them into ``build/views`` from the routed database, or from the one that
+``VIEWS_DATABASE`` names, with a log of each step in ``build/views/logs``.
 
-=============  ==========================================================
-view           contents
-=============  ==========================================================
-GDS            routed layout
-LEF            outline, pins, blockages, supply pins on M7
-Liberty        timing model of the block at SS and FF
-netlist        Verilog netlist with scan stitched
-SPEF           extracted parasitics
-SDC            one file per mode, ``func`` and ``shift``
-=============  ==========================================================
+========================  ======================================================
+file                      contents
+========================  ======================================================
+``caroni_imd.gds``        routed layout, the GDS that the flow streamed beside
+                          the database
+``caroni_imd.lef``        outline, signal pins on M4 and M5, supply pins on the
+                          M7 straps, M1 to M7 blocked over the whole outline
+``caroni_imd_slow.lib``   timing model at SS, 0.63 V, 100 C
+``caroni_imd_fast.lib``   timing model at FF, 0.77 V, 25 C
+``caroni_imd.v``          netlist with scan stitched, without fill, decap and
+                          tap cells
+``caroni_imd_power.v``    netlist with ``VDD`` and ``VSS`` and every cell, for
+                          LVS at the top
+``caroni_imd.spef``       extracted parasitics
+``caroni_imd_func.sdc``   constraints of ``func``
+``caroni_imd_shift.sdc``  constraints of ``shift``
+========================  ======================================================
 
-The block is not signed off, and it has not been routed yet, so GDS,
-SPEF, the Liberty model and the stitched netlist are still to come. The
-outline (die 252.288 x 170.64 um) was sized from the trial synthesis (run
-record "Trial synthesis and the lane count"). Until RTL freeze the outline
-and pin places of the design plan (Floorplan) can still move. Timing on the SRAM
-paths rests on a typical-only fakeram model and is an estimate.
+- Each timing model is written in an OpenROAD session of its own, with
+  only its corner's libraries loaded. With both loaded, the fast model
+  would get the slow clock-to-output, which hides hold misses at the top.
+- The models are written from the ``func`` constraints without the
+  ``BUFx2`` driving cell, because write_timing_model would add its delay
+  to every arc, the clock's included. ``scan_en`` is left free as in the
+  flow, so the models also carry hold on ``scan_en`` and setup and hold on
+  the scan inputs.
+- write_timing_model ignores timing derates (the models came out the
+  same with and without them). They contain neither the 5% OCV nor the
+  10% on the SRAM arcs, so the top must derate the block's arcs itself.
+- The platform has one set of extraction rules, so one SPEF serves both
+  corners.
+- The constraint files are written out resolved on the routed database,
+  so they need no other file. Each input and output delay names as its
+  reference pin the register clock pin nearest the mean clock arrival at
+  both corners, and ``func`` holds ``scan_en`` at 0.
+
+The fakeram macros have a single typical Liberty view, which both corners
+load. Their arcs are estimates at SS and FF, and so is the timing of the
+SRAM read and write paths inside the block. No port arc of the models
+passes through an SRAM, since every port has its own register, but the
+models' clock tree delays include the typical load of the SRAM clock
+pins.
+
+The block is not signed off and has not been routed yet, so no GDS or
+SPEF has been written. The other views have been written from the clock
+tree database, on placement estimates. The outline
+(die 252.288 x 170.64 um) was sized from the trial synthesis (run record
+"Trial synthesis and the lane count"). Until RTL freeze the outline and
+pin places of the design plan (Floorplan) can still move.
 
 Power
 -----

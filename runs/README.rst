@@ -29,3 +29,4 @@ Records:
   sent the fixes into the RTL
 - ``r03_placement.rst``: placement after those fixes
 - ``r04_clock_tree.rst``: the first clock tree and global route
+- ``r05_own_checks.rst``: the own checks on bad inputs

@@ -1,0 +1,156 @@
+Own checks on bad inputs
+========================
+
+The block has three checks of its own besides the sign-off command. The
+floorplan and scan check holds the placed database and the flow settings
+to the floorplan and scan targets. The scan shift simulation shifts a
+random pattern through all 16 chains of the netlist written from a
+database. The four-state reset run simulates the RTL in Icarus and fails
+when a control output is unknown after reset. Each check was run on
+inputs that it must reject and on the unmodified input.
+
+Every run used the scripts of commit 798b31a and the placed and clock-tree
+databases (``3_place.odb``, ``4_cts.odb``) that ``make ci`` built from
+commit 05b4bde in a clean clone. The bad databases were made by an
+OpenROAD Tcl script on copies in a scratch folder outside the checkout
+(``$SCRATCH`` below), one change per copy, and every check ran with one
+thread. No flow result and no committed file was changed.
+
+Floorplan and scan check
+------------------------
+
+The check ran from the top of the checkout as CI runs it::
+
+   openroad -no_splash -exit -threads 1 -db $SCRATCH/bad_orient.odb scripts/check_floorplan.tcl
+
+On the unmodified databases every line passed except the cell count,
+which signoff/pending lists, and the exit status was 0::
+
+   PASS  utilization            44.0% of the core less the macros (14739 of 33517 um2), target 48 +-5
+   OPEN  placed_cells           101530 standard cells without taps, target 50000 +-10%
+   PASS  slvt_share             8.9% SLVT (9051 cells), at most 25%
+   PASS  scan_chains            16 chains of 912 to 913 flops hold all 14601 scan flops
+   FLOORPLAN CHECK OPEN (1 listed in signoff/pending)
+
+The clock-tree database gave the same verdicts, with 49.3% utilization
+and 8.2% SLVT. The bad inputs and the lines that failed are below. Lines
+that still passed are left out.
+
+=================  ==========================================================  ===============================
+bad input          change made on the copy                                     failed lines
+=================  ==========================================================  ===============================
+orientation        ``u_nbr.g_ram[1]`` set from R0 to MY at its own origin      macro_placement, macro_channels,
+                                                                               keep_outs
+macro moved        ``u_orig.g_bank[1].u_low`` moved 5 um south                 macro_placement, keep_outs
+SLVT share         30,000 cells swapped to their ``_SL`` masters               slvt_share
+utilization        6,412 NAND, NOR, AO and OA gates (700 um2) deleted          utilization
+keep-out           one inverter moved into the hard blockage above the         keep_outs
+                   top-line row
+pin side           ``res_valid`` pin moved from the east to the north edge     pin_sides
+open chain         SI of the 401st flop of chain 5 disconnected                scan_chains
+crossed chains     SI of the 401st flop of chain 3 tied to the QN net of the   scan_chains
+                   201st flop of chain 9
+routing layers     ``MAX_ROUTING_LAYER`` set to M9 in a copy of the flow       routing_layers
+                   configuration (``FLOW_CONFIG``)
+pending list       run from a folder without signoff/pending                   pending_list
+pending row        the ``placed_cells`` row left out of a copy of the list     placed_cells
+no database        a database path that does not exist                         read_db error
+=================  ==========================================================  ===============================
+
+Every bad input ended with exit status 1. Some of the tool's lines::
+
+   FAIL  macro_placement        u_nbr.g_ram\[1\].u_ram.u_ram is MY, not R0
+   FAIL  macro_channels         u_nbr.g_ram\[0\].u_ram.u_ram and u_nbr.g_ram\[1\].u_ram.u_ram do not face
+   FAIL  macro_placement        u_orig.g_bank\[1\].u_low.u_ram is not flush with the north edge
+   FAIL  slvt_share             38.5% SLVT (39051 cells), at most 25%
+   FAIL  utilization            41.9% of the core less the macros (14039 of 33517 um2), target 48 +-5
+   FAIL  keep_outs              1 standard cells inside keep-outs
+   FAIL  pin_sides              res_valid on north at 100.0
+   FAIL  scan_chains            chain 5 breaks after 400 flops; lengths 400 912 913 are not balanced; 513 of 14601 scan flops on no chain
+   FAIL  scan_chains            chain 3 breaks after 400 flops; chain 9 breaks after 201 flops; lengths 201 400 912 913 are not balanced; 1224 of 14601 scan flops on no chain
+   FAIL  routing_layers         MAX_ROUTING_LAYER is M9
+   FAIL  pending_list           signoff/pending is missing
+   FAIL  placed_cells           101530 standard cells without taps, target 50000 +-10%
+   FLOORPLAN CHECK FAIL (3)
+
+A FIRM macro cannot be turned or moved in OpenDB, so the edit script set
+it to PLACED, made the change and set it back to FIRM. A first
+utilization case deleted buffers instead of logic gates. It failed on
+utilization as well, but also cut seven chains, because the chains run
+through buffers, so we replaced it with the case above.
+
+Scan shift simulation
+---------------------
+
+The simulation ran on the databases and on two broken copies::
+
+   scripts/scan_shift/run.sh $SCRATCH/3_place.odb $SCRATCH/scan_good
+   scripts/scan_shift/run.sh $SCRATCH/bad_chain_open.odb $SCRATCH/scan_chain_open
+
+=======================  ===============================================  ===========
+database                 result                                           exit status
+=======================  ===============================================  ===========
+placed, unmodified       SCAN SHIFT PASS (16 chains, 14601 flops, 977     0
+                         cycles)
+clock tree, unmodified   SCAN SHIFT PASS, same figures                    0
+open chain               SCAN SHIFT FAIL (1 of 16 chains)                 1
+crossed chains           SCAN SHIFT FAIL (1 of 16 chains)                 1
+=======================  ===============================================  ===========
+
+The broken copies are the ``open chain`` and ``crossed chains`` inputs of
+the floorplan check. The failing lines were::
+
+   FAIL chain 5: 913 flops, inverting, 65 of 65 bits wrong
+   FAIL chain 3: 913 flops, inverting, 38 of 65 bits wrong
+
+With the chains crossed, chain 9 still shifts correctly, because its own
+flops are unchanged and only gain a load. The simulation therefore
+names chain 3 alone, while the floorplan check names both. A run took
+about 2.5 to 3 minutes.
+
+Four-state reset run
+--------------------
+
+The bad input was a scratch tree holding copies of the design list, the
+RTL and the ``after`` vectors, in which the result port's output register
+lost its reset::
+
+      always_ff @(posedge clk) begin
+   -    if (port_rst)
+   -      res_valid <= 1'b0;
+   -    else
+   -      res_valid <= push || spare_valid || (res_valid && !res_ready);
+   +    res_valid <= push || spare_valid || (res_valid && !res_ready);
+      end
+
+It ran with the checkout's script and testbench::
+
+   ROOT=$SCRATCH/xprop_tree OUT=$SCRATCH/xprop_bad scripts/xprop/run.sh
+
+================  ==================================================  ===========
+RTL               result                                              exit status
+================  ==================================================  ===========
+checkout          XPROP PASS 3 results, 3020 cycles                   0
+reset removed     XPROP FAIL res_valid is X at edge 5, cycle 0 after  1
+                  reset
+================  ==================================================  ===========
+
+Not checked
+-----------
+
+Every check rejected every bad input that it was given, and we found no
+weakness that let one pass. The following was not tried:
+
+- The floorplan check's macro_passage line was not driven to a failure.
+- Its routing_layers line failed only on the configured layer. No wire,
+  strap or supply pin above M7 was added, and neither database has
+  signal routing.
+- Utilization was taken only below its band, not above it.
+- The scan shift simulation was not run on a chain that keeps its length
+  with its flops in another order, which a shift test cannot see.
+- Only one control output (``res_valid``) lost its reset in the
+  four-state run. The other outputs it checks were not tried.
+
+When the database cannot be read, the shift simulation exits with status
+1 but prints nothing, and the error is only in its ``write_netlist.log``.
+The floorplan check prints the read error itself.
