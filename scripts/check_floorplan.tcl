@@ -53,6 +53,15 @@ lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # CELLS
+# Fill and decap cells of a routed database have supply pins only. They are no logic, so they
+# count neither as cells nor in the utilization.
+proc physical_only {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { return 0 }
+  }
+  return 1
+}
+
 set macros {}
 set cell_area 0.0
 set cells 0
@@ -63,6 +72,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
+  if {[physical_only $master]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match TAPCELL* [$master getName]]} continue
   incr cells
