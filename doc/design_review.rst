@@ -7,7 +7,8 @@ architecture plan, and S1 to S6 are the cases of a second review of this
 plan and the interface specification. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. The status gives the result of the run named, or says that it
-has not run yet. Bench results are from the CI run of commit 05b4bde.
+has not run yet. Bench results are from the sign-off run of commit
+40738a8 on the RTL of commit b7cf92b (run record "First full pass").
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        phase, beside the row windows (the plan, Pipeline). The select
        estimate is doubled to 12,000 cells.
      - ``+test=modes``
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - R2
      - Configuration words sent while descriptor B waits overwrote the
        configuration that B was to use.
@@ -37,7 +38,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        descriptor waits (the interface specification, Configuration and
        CU order).
      - ``+test=config``
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - R3
      - A 16x16 CU with the search on takes about 3,050 cycles, over the
        2,200-cycle goal if the goal included the search.
@@ -45,7 +46,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
      - The goal is measured with the search off (``sweep16_cycles``), and
        the search count is reported as ``dt16_cycles``.
      - ``+test=workload``, ``+test=dt``
-     - passed: sweep16_cycles 2139, dt16_cycles 3540 (commit 05b4bde)
+     - passed: sweep16_cycles 2139, dt16_cycles 3540 (sign-off run of 40738a8)
    * - R4
      - The next CU's reference build overwrote the arrays that the current
        CU's last modes and its search still used.
@@ -53,7 +54,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
      - The next arrays are built after the current CU's search ends (the
        plan, Pipeline).
      - ``+test=mixed`` (seeds 1 and 2), ``+test=workload``
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - R5
      - A reset with writes in slots lost their credits for good, and an
        originals run cut at beat 100 of 256 shifted every later CU.
@@ -63,7 +64,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        every write returns one credit.
      - ``+test=reset_cmd``, ``+test=reset_orig``, ``+test=reset_res``,
        ``+test=reset_nbr``, slot-count assertion in ``imd_nbr``
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - R6
      - From a random start with the ``imd_orig`` gate closed, the
        synchronous reset never reached its flops and ``orig_ready``
@@ -74,7 +75,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        latch.
      - the four-state run, every ``+test=reset_*`` run from a random
        state
-     - bench resets passed; the four-state run (all flops X at start) passed; gate-level runs from random starts not run yet (no final netlist)
+     - passed: bench resets, the four-state run (all flops X at start), and gate-level runs of every bench run from three random starts and all ones on the synthesized and routed netlists (gatesim, sign-off run of 40738a8)
    * - R7
      - A synthesis 20% over the estimate made 4 lanes nearer 50,000 cells,
        and a 16x16 sweep then took 4,160 cycles.
@@ -92,7 +93,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        least 16 um and ends at the originals halo, and no passage is
        under 20 um (the plan, Floorplan).
      - the floorplan and scan check
-     - pin sides and keep-outs passed on the base placement; the global-route congestion map not run yet
+     - passed: pin sides and keep-outs on the routed database, and global route with no overflow (run record "First full pass")
    * - R9
      - A 25 fF macro clock pin joined to a 20-flop leaf after clock tree
        synthesis took its slew to about 92 ps against 60 ps.
@@ -100,7 +101,10 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
      - Every SRAM clock pin has its own leaf buffer in its channel, and
        halos are only on sides without pins.
      - clocks check of a routed sign-off run
-     - not run yet (no clock tree)
+     - run: the clocks check of the sign-off run of 40738a8 counts the
+       14,601 flop clock pins, and one is at 62.1 ps against 60 at TT
+       (open in signoff/pending). The SRAM clock pins are not in its count
+       and their slew has not been read.
    * - R10
      - The cells limit of 100,000 allowed three times the planned size.
      - medium
@@ -108,14 +112,15 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        synthesis settings alone move the count by half, and the placed
        count is held within 10% of 50,000 separately.
      - the floorplan and scan check (placed cells)
-     - run: 108,128 placed cells, outside 50,000 +-10%, open in signoff/pending
+     - run: 110,237 cells in the routed database, outside 50,000 +-10%, open in signoff/pending
    * - R11
      - With no power corner the drop was judged at TT (21.0 mV), so a
        20 mV drop at SS would pass.
      - medium
      - The locked limits set the power corner to SS (18.9 mV).
      - ir check of a full sign-off run
-     - not run yet (not routed)
+     - passed at SS (ir check, sign-off run of 40738a8): 0.81% on VDD and 0.88% on VSS against 3% (5.1 and
+       5.5 mV, estimate on the fakeram power figures)
    * - S1
      - In the final drop, 8x8 and 4x4 SATD of one residual differ in
        scale, so a split costed on 4x4 parts compared against an unsplit
@@ -134,7 +139,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        that CU's result has been taken (the interface specification,
        Neighbor writes). The model's cases obey the rule.
      - ``+test=neighbors`` (writes racing to other samples)
-     - passed (bench, commit 05b4bde); the rule is not checked by an assertion in the RTL
+     - passed (bench, sign-off run of 40738a8); the rule is not checked by an assertion in the RTL
    * - S3
      - A writer that left reset after the block missed the initial
        credits and could never write.
@@ -142,14 +147,14 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
      - The four credits come in cycles 16 to 19, and the writer must be
        counting from cycle 16.
      - every bench run, counting from cycle 16 exactly
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - S4
      - A steady stream of writes could starve the reference read.
      - medium
      - A read that has lost four cycles in a row wins, and a waiting write
        keeps its credit.
      - ``+test=neighbors`` (writes colliding with reference reads)
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - S5
      - The order of 8x8 blocks in CUs above 16x16 was ambiguous, so the
        sender and the block could disagree on every beat.
@@ -158,7 +163,7 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
        plain raster when W or H is 4 (the interface specification,
        Originals).
      - ``+test=modes``, ``+test=mixed`` at 32 and 64
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)
    * - S6
      - A sender that held a descriptor back until its originals were taken
        deadlocked.
@@ -166,4 +171,4 @@ has not run yet. Bench results are from the CI run of commit 05b4bde.
      - ``orig_ready`` stays low until the owning descriptor is accepted,
        and the sender must never hold back a descriptor for its originals.
      - ``+test=mixed`` (originals with random gaps)
-     - passed (bench, commit 05b4bde)
+     - passed (bench, sign-off run of 40738a8)

@@ -134,12 +134,11 @@ passes through an SRAM, since every port has its own register, but the
 models' clock tree delays include the typical load of the SRAM clock
 pins.
 
-The block is not signed off and has not been routed yet, so no GDS or
-SPEF has been written. The other views have been written from the clock
-tree database, on placement estimates. The outline
-(die 252.288 x 170.64 um) was sized from the trial synthesis (run record
-"Trial synthesis and the lane count"). Until RTL freeze the outline and
-pin places of the design plan (Floorplan) can still move.
+The views of commit 40738a8 were written by ``make views`` from its
+routed database (run record "First full pass"). That database is not
+signed off: it misses setup by 71 ps and hold by 3 ps, and the models
+carry those misses. Outline, pins, macro placement and power grid are
+frozen for both revisions since RTL freeze (run record "RTL freeze").
 
 Power
 -----

@@ -14,13 +14,27 @@ base     0826172    detailed place   -16.3      -0.077      --    --        --  
 ci       05b4bde    detailed place   -6.5       --          --    --        --   101,530 cells, 14,739 um2
 ci       05b4bde    global route     -0.3       -0.0003     --    0         --   119,086 cells
 ci       b7cf92b    detailed place   -7.4       -0.034      --    --        --   101,679 cells, 14,687 um2
+full     798b31a    global route     -97.0      -1.66       -2.3  0         --   18,063 hold buffers
+full     40738a8    clock tree       -75.8      -2.24       +5.0  --        --   4,920 hold buffers
+full     40738a8    global route     -100.5     -2.31       +2.7  0         --   15,840 um2
+full     40738a8    routed, GDS      -71.4      -0.404      -3.0  0         0    110,237 cells, 15,682 um2
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
+
+The ``full`` rows of the clock tree and global route come from the flow's
+repair and reports (SS setup, FF hold). The detailed route of the 798b31a
+run was stopped by the kernel for lack of memory. The routed row is
+sign-off's (extracted parasitics, both corners, both modes). Pictures of
+the routed run: ``routed.png``, ``routed_congestion.png`` and
+``routed_ir_drop.png``, reduced from the flow's final report images.
 
 The 05b4bde rows come from the flow's own reports (flow SDC with the scan
 enable free for hold repair, estimated parasitics); the other rows from
 OpenSTA with ``flow/func.sdc``. Hold after the clock tree of 05b4bde
 reached +9.6 ps in the repair at global route, which had not finished, so
 the table gives no hold figure.
+
+``signoff.csv`` holds the figures of the last whole sign-off run and is
+written by ``signoff run --record``.
 
 Records:
 
@@ -30,3 +44,8 @@ Records:
 - ``r03_placement.rst``: placement after those fixes
 - ``r04_clock_tree.rst``: the first clock tree and global route
 - ``r05_own_checks.rst``: the own checks on bad inputs
+- ``r06_first_full_pass.rst``: the first routed database, GDS and whole
+  sign-off run
+- ``r07_tree_balance.rst``: clock tree balance and scan order, the cause
+  of 18,063 hold buffers
+- ``r08_rtl_freeze.rst``: RTL freeze, outline, pins, macros and grid
