@@ -154,10 +154,27 @@ What failed or went unchecked
 - The ``rtl`` check matches registers by name and does not follow the
   equal registers that synthesis merged (``u_seq.orig_block``,
   ``u_pred.u_ipf.edge_term``). The equivalence check passed.
-- Two mutants of the all-module draw survived and have no better test
-  yet: ``!hold`` stuck at 1 in ``imd_seq_walk`` (``u_seq.u_dt.req_valid``)
-  and ``angle2 < 0`` stuck at 1 in ``imd_pred`` (``u_pred.use_side3``).
-  The two control survivors of the earlier runs stand as before.
+- Two mutants of the all-module draw survived, and a search for a
+  better test showed that no port stimulus can catch either. Each was
+  applied by hand to a copy of the RTL with the assertions off, and every
+  bench run (and ``+test=mixed`` with seeds 3 to 10) gave the same port
+  trace as the real design in every cycle.
+
+  - ``!hold`` stuck at 1 in ``imd_seq_walk`` (``u_seq.u_dt.req_valid``)
+    repeats the first half of block 0 while the walker waits after a
+    context load (514 cycles in ``+test=dt``). The real first half always
+    follows in the go cycle and its second half in the next, so the
+    repeats are overwritten before the Hadamard engine gives a result. In
+    RTL simulation the assertion ``request without a context`` in
+    ``imd_pred`` fails on it in every run, but the mutant check runs the
+    netlist without assertions.
+  - ``angle2 < 0`` stuck at 1 in ``imd_pred`` (``u_pred.use_side3``) is a
+    redundant term: ``reach`` is negative only for a negative angle. All
+    128 mode codes, every u and v and every row and column were
+    enumerated, and the mutant never changes the term's value. The term is
+    redundant logic, listed here as a weakness of the RTL.
+
+  The two control survivors of the earlier runs stand as argued before.
 - The DRC deck ran on 94 of 468 windows, as the command draws them, and
   the SRAMs are black boxes in DRC and LVS. ASAP7 has no LVS deck, so LVS
   traced metal to the cell pins without device extraction.
