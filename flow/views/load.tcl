@@ -9,13 +9,7 @@ read_db $::env(VIEWS_DATABASE)
 
 # PARASITICS
 # An unrouted database gets placement estimates, so that the views can be tried before routing.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] routed.tcl]
 if {$routed} {
   foreach corner $corners {
     read_spef -corner $corner $::env(VIEWS_FOLDER)/caroni_imd.spef

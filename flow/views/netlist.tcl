@@ -1,17 +1,6 @@
 read_db $::env(VIEWS_DATABASE)
 
-# PHYSICAL-ONLY CELLS
-# Fill, decap and tap cells have supply pins only.
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    set signal 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
-    }
-    if {!$signal} { lappend physical [$master getName] }
-  }
-}
+source [file join [file dirname [info script]] physical_cells.tcl]
 
 # NETLISTS
 # The power-aware netlist keeps every cell, so that it can serve LVS at the top.

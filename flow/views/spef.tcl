@@ -3,13 +3,7 @@ read_db $::env(VIEWS_DATABASE)
 # ROUTING
 # On an unrouted database extract_parasitics finds nothing and write_spef writes no file, both
 # without an error, so the step stops here instead.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] routed.tcl]
 if {!$routed} { utl::error FLW 951 "$::env(VIEWS_DATABASE) has no routing to extract" }
 
 # EXTRACTION
