@@ -115,8 +115,8 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(ECO_LOCK) \
-	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=4 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=4 do-6_report do-gds
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=8 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=8 do-6_report do-gds
 
 # SCAN SHIFT
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb

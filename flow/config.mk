@@ -51,6 +51,9 @@ export POST_IO_PLACEMENT_TCL = flow/pin_restore.tcl
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
+# repair_design aims 15% under the slew limit. On the routed base of 7a3caf0, 42 pins repaired to
+# the limit on placement and global-route estimates came out up to 8% over it at SS.
+export SLEW_MARGIN = 15
 
 # DETAILED PLACEMENT
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
@@ -70,6 +73,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/supply_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

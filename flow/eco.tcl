@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -92,6 +93,75 @@ global_route -start_incremental
 # because a route restored from the stored guides can miss the pins of a changed net (RSZ-0074).
 est::set_parasitics_src placement
 
+# USEFUL SKEW
+# A register that misses setup because its clock arrives early gets a delay buffer in front of its
+# clock pin, when the paths that it launches and the shortest path into its data pin both have room
+# for the delay. The delay of the buffer is measured after each insertion, and a register that
+# still misses gets another while there is room. The paths into the scan input are left to the
+# hold repair, since a scan hop is never critical for setup.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
+set skew_master BUFx2_ASAP7_75t_L
+set skew_buffers 0
+set skew_step 25.0
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "INF" || $slack eq ""} { return 1e9 }
+  return $slack
+}
+
+proc arrival {pin} { return [get_property $pin arrival_max_rise] }
+
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  utl::error FLW 969 "[get_full_name $cell] has no pin $name"
+}
+
+proc useful_skew {} {
+  global setup_margin hold_margin skew_master skew_buffers skew_step
+  set changed 0
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  # The paths are freed once the netlist changes, so their endpoints and slacks are taken first.
+  set endpoints {}
+  foreach path $paths { lappend endpoints [list [get_property $path endpoint] [get_property $path slack]] }
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    if {[$pin is_top_level_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst_name [get_full_name $cell]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set need [expr {$setup_margin - $slack}]
+    set launch_room [expr {[pin_slack [cell_pin $cell QN] max] - $setup_margin}]
+    set hold_room [expr {[pin_slack [cell_pin $cell D] min] - $hold_margin}]
+    if {$launch_room < $skew_step || $hold_room < $skew_step / 2} {
+      utl::info FLW 965 [format "no room to delay the clock of %s: needs %.1f ps, launch room %.1f ps, hold room %.1f ps" \
+        $inst_name $need $launch_room $hold_room]
+      continue
+    }
+    incr skew_buffers
+    set clock_pin [cell_pin $cell CLK]
+    set before [arrival $clock_pin]
+    insert_buffer -buffer_cell $skew_master -load_pins [list $clock_pin] \
+      -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
+    # insert_buffer appends a number to the net name, so the net is found from the pin.
+    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+    set delay [expr {([arrival $clock_pin] - $before)}]
+    utl::info FLW 966 [format "eco_skew_%d delays the clock of %s by %.1f ps (needed %.1f ps, launch room %.1f ps, hold room %.1f ps)" \
+      $skew_buffers $inst_name $delay $need $launch_room $hold_room]
+    incr changed
+  }
+  return $changed
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  if {![useful_skew]} break
+}
+report_figures "useful skew ($skew_buffers buffers, estimate)"
+
 # SLEW, CAPACITANCE, FANOUT
 repair_design -slew_margin 10 -cap_margin 10
 report_figures "slew repaired (estimate)"
@@ -99,15 +169,18 @@ report_figures "slew repaired (estimate)"
 # HOLD
 # repair_timing can leave a few endpoints short (RSZ-0064). Each of those gets a delay cell in
 # front of its pin.
-set hold_margin 5
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_cells 0
 proc repair_hold {} {
   global hold_margin delay_cell delay_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   foreach corner $::env(CORNERS) {
+    # The paths are freed once the netlist changes, so their endpoints are taken first.
+    set pins {}
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max 0] {
-      set pin [get_property $path endpoint]
+      lappend pins [get_property $path endpoint]
+    }
+    foreach pin $pins {
       if {[$pin is_top_level_port]} continue
       incr delay_cells
       insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
@@ -123,7 +196,7 @@ report_figures "hold repaired (estimate)"
 # Only sizing moves are used. With global-route estimates, buffering on the routed database let
 # the incremental router lose a net's guides (GRT-0304) and then stop on a corrupt edge usage
 # (GRT-0228).
-repair_timing -setup -setup_margin 0 -max_iterations 100 -skip_buffering -skip_buffer_removal \
+repair_timing -setup -setup_margin $setup_margin -max_iterations 100 -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -skip_last_gasp
 repair_hold
 report_figures "setup repaired (estimate)"
@@ -156,20 +229,30 @@ foreach inst [$block getInsts] {
 utl::info FLW 962 "$added cells added ($delay_cells delay cells), $resized resized, $moved moved"
 
 # ROUTING
-# Every net whose pins changed, or whose cells were resized or moved, loses its wires and is
-# routed again. All other wires stay as they are.
+# The incremental global route makes new routes for the nets that changed and keeps the others.
+# Every wire is then taken out and the whole block is routed again along those routes. A detailed route that
+# kept the other wires took as long, since it works the whole block in every iteration, and it
+# stopped on a flop input with no access point beside a new buffer (DRT-1231, runs/r11_eco_stage.rst).
 set rerouted 0
 set clock_nets 0
 dict for {name pins} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} { incr clock_nets }
   incr rerouted
 }
-utl::info FLW 963 "$rerouted nets to route again, $clock_nets of them clock nets"
+utl::info FLW 963 "$rerouted nets changed, $clock_nets of them clock nets"
 global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+utl::info FLW 967 "wires of $destroyed nets taken out"
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  utl::info FLW 968 "stopped before routing (ECO_STOP_BEFORE_ROUTE)"
+  exit
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
 
 # FILL AND SUPPLIES
