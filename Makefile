@@ -37,7 +37,7 @@ define stage
 	@$(STAMPS) record $(RESULTS)
 endef
 
-.PHONY: synth units floorplan place cts route final eco scan_shift views signoff signoff_checks ci clean model xprop
+.PHONY: synth units floorplan place cts global_route route final eco scan_shift views signoff signoff_checks ci clean model xprop
 .PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow
 
 # FINAL DROP SOURCES
@@ -94,8 +94,16 @@ place: floorplan
 cts: place
 	$(call stage,cts)
 
-route: cts
-	$(call stage,route)
+global_route: cts
+	$(call stage,grt)
+
+# ROUTE_LOCK can name a command that holds a lock while the detailed route runs, so that two
+# routes of about 38 GB each never run side by side.
+ROUTE_LOCK ?=
+route: global_route
+	@$(STAMPS) reuse $(RESULTS)
+	@$(ROUTE_LOCK) $(ORFS) route || { $(STAMPS) record $(RESULTS); exit 1; }
+	@$(STAMPS) record $(RESULTS)
 
 final: route
 	$(call stage,finish)
