@@ -109,22 +109,32 @@ final: route
 	$(call stage,finish)
 
 # ECO
-# The ECO stage repairs the routed database with sign-off's own parasitics and routes only what
-# it changed. Its results are a flow variant of their own, so that the flow's final stage can
-# write the report, netlist and GDS from them. ECO_LOCK can name a command that holds a lock
-# while the stage routes, so that it never routes beside another detailed route.
-ECO_LOCK ?=
-ECO_RESULTS = $(WORK)/results/asap7/caroni_imd/eco
-ECO_PARASITICS = build/signoff/eco_parasitics
-eco:
-	@test -s $(RESULTS)/6_final.odb || { echo "eco: $(RESULTS)/6_final.odb is missing" >&2; exit 1; }
-	signoff run -j 4 --only parasitics --out $(ECO_PARASITICS) $(SIGNOFF_CONFIG)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(ECO_LOCK) \
-	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=8 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=8 do-6_report do-gds
+# The ECO stage repairs the routed database with sign-off's own parasitics (flow/eco.tcl). Its
+# results are a flow variant of their own (base_eco, satd8_eco), so that the flow's final stage
+# writes the report, netlist and GDS from them, and sign-off, the own checks and the views read
+# that database. Sign-off extracts the parasitics of the flow's database from a copy of the
+# revision's configuration whose files name that database. The stage is redone when its input
+# database, its scripts or the constraints change, and holds ROUTE_LOCK around its whole run.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(WORK)/results/asap7/caroni_imd/$(ECO_VARIANT)
+ECO_PARASITICS = build/signoff/$(ECO_VARIANT)_parasitics
+ECO_INPUTS = $(RESULTS)/6_final.odb flow/eco.tcl flow/grt_layers.tcl flow/func.sdc flow/set_rc.tcl
+eco: final
+	@stamp=$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40); \
+	if test -s $(ECO_RESULTS)/6_final.gds && test "$$(cat $(ECO_RESULTS)/eco.sha1 2>/dev/null)" = "$$stamp"; then \
+	  echo "eco: $(ECO_RESULTS) is up to date"; exit 0; fi; \
+	set -e; \
+	mkdir -p build/signoff; \
+	sed 's#/$(FLOW_VARIANT)_eco/#/$(FLOW_VARIANT)/#' $(SIGNOFF_CONFIG) > build/signoff/$(ECO_VARIANT)_input.toml; \
+	signoff run -j 4 --only parasitics --out $(ECO_PARASITICS) build/signoff/$(ECO_VARIANT)_input.toml; \
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/caroni_imd/$(ECO_VARIANT) $(WORK)/objects/asap7/caroni_imd/$(ECO_VARIANT) \
+	  $(WORK)/reports/asap7/caroni_imd/$(ECO_VARIANT); \
+	mkdir -p $(ECO_RESULTS); \
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	ECO_DATABASE=$(RESULTS)/6_final.odb ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(ROUTE_LOCK) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
+	echo $$stamp > $(ECO_RESULTS)/eco.sha1
 
 # SCAN SHIFT
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb
@@ -149,7 +159,7 @@ clock_tree:
 # The views are written in ORFS's environment, since only its make resolves the platform's library
 # lists and extraction rules. Every session is pinned to four threads. A step that fails does not
 # stop the others, and the target fails at the end and names it.
-VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
+VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_FOLDER = $(if $(SATD8),build/satd8/views,build/views)
 VIEW = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_FOLDER=$(VIEWS_FOLDER) \
   $(ORFS) NUM_CORES=4 LOG_DIR=$(VIEWS_FOLDER)/logs run
@@ -197,9 +207,10 @@ signoff:
 signoff_revision:
 	rm -rf $(WORK)/results/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(FLOW_VARIANT) \
 	  $(WORK)/objects/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/reports/asap7/caroni_imd/$(FLOW_VARIANT) \
+	  $(ECO_RESULTS) \
 	  $(if $(SATD8),build/satd8)
 	@failed=""; \
-	$(MAKE) --no-print-directory final || failed=" final"; \
+	$(MAKE) --no-print-directory eco || failed=" eco"; \
 	$(MAKE) --no-print-directory signoff_checks || failed="$$failed $$(cat build/signoff/$(REVISION).failed)"; \
 	echo $$failed > build/signoff/$(REVISION).failed; \
 	test -z "$$failed"
@@ -208,12 +219,12 @@ signoff_checks:
 	@mkdir -p build/signoff; \
 	failed=""; \
 	signoff run --record -j $(NUM_CORES) $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
-	REVISION=$(REVISION) CHECK_DEF=$(RESULTS)/6_final.def openroad -no_splash -exit -threads $(NUM_CORES) -db $(RESULTS)/6_final.odb scripts/check_floorplan.tcl \
+	REVISION=$(REVISION) CHECK_DEF=$(ECO_RESULTS)/6_final.def openroad -no_splash -exit -threads $(NUM_CORES) -db $(ECO_RESULTS)/6_final.odb scripts/check_floorplan.tcl \
 	  || failed="$$failed check_floorplan"; \
-	$(if $(SATD8),$(MAKE) --no-print-directory check_frozen FROZEN_DATABASE=$(RESULTS)/6_final.odb || failed="$$failed check_frozen";) \
+	$(if $(SATD8),$(MAKE) --no-print-directory check_frozen FROZEN_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check_frozen";) \
 	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(RESULTS)/4_cts.odb || failed="$$failed clock_tree_cts"; \
-	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(RESULTS)/6_final.odb || failed="$$failed clock_tree_routed"; \
-	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed clock_tree_routed"; \
+	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory model || failed="$$failed model"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \

@@ -242,18 +242,23 @@ dict for {name pins} [net_pins] {
 }
 utl::info FLW 963 "$rerouted nets changed, $clock_nets of them clock nets"
 global_route -end_incremental
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+if {$rerouted == 0} {
+  # Nothing to repair: the routed wires stay as they are.
+  utl::info FLW 970 "no net changed, the routing is kept"
+} else {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+  }
+  utl::info FLW 967 "wires of $destroyed nets taken out"
+  if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+    utl::info FLW 968 "stopped before routing (ECO_STOP_BEFORE_ROUTE)"
+    exit
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
 }
-utl::info FLW 967 "wires of $destroyed nets taken out"
-if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
-  utl::info FLW 968 "stopped before routing (ECO_STOP_BEFORE_ROUTE)"
-  exit
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -3,8 +3,8 @@ design = "eco/satd8/design.json"
 
 [files]
 synth = "build/flow/results/asap7/caroni_imd/satd8/1_2_yosys.v"
-odb = "build/flow/results/asap7/caroni_imd/satd8/6_final.odb"
-gds = "build/flow/results/asap7/caroni_imd/satd8/6_final.gds"
+odb = "build/flow/results/asap7/caroni_imd/satd8_eco/6_final.odb"
+gds = "build/flow/results/asap7/caroni_imd/satd8_eco/6_final.gds"
 
 # FROZEN FLOORPLAN
 # The final drop restarts from the base's floorplan database. Macros, grid, rows and taps are
