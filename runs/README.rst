@@ -25,6 +25,11 @@ full     7a3caf0    routed, GDS      -18.9      -0.069      -3.1  0         0   
 satd8    b383f27    placed           +41.6      0           --    --        --   122,349 cells, 53.2% placed
 satd8    b383f27    clock tree       -3.6       -0.004      +5.0  --        --   4,140 hold buffers
 satd8    b383f27    global route     -3.2       -0.007      +5.0  0         --   wirelength 1,058,389 um
+eco      e984353    ECO on 7a3caf0   +3.6       0           +3.2  0         0    109,741 cells, 86 skew buffers
+base     3211bf8    placed           +19.5      0           --    --        --   flow's place repair (ideal clocks)
+base     3211bf8    global route     -17.6      -0.54       +5.0  0         --   wirelength 916,610 um
+satd8    ca22690    placed           +5.7       0           --    --        --   flow's place repair (ideal clocks)
+satd8    ca22690    global route     -59.6      -5.34       +3.0  0         --   wirelength 1,110,698 um
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -36,6 +41,17 @@ whole route and did not fit beside the base's sign-off in that session. The rout
 sign-off's (extracted parasitics, both corners, both modes). Pictures of
 the routed run: ``routed.png``, ``routed_congestion.png`` and
 ``routed_ir_drop.png``, reduced from the flow's final report images.
+
+The eco row is the ECO stage of e984353 on the routed database of
+7a3caf0 (run record "ECO closure"): setup and hold from sign-off's
+timing check on the ECO database, DRC from the router (0 violations).
+The 3211bf8 base run is the first flow with a 15% slew margin and more of
+M2 and M3 held back in global route; its first detailed-route iteration
+left 29,365 violations against 35,679 for 7a3caf0. The satd8 run of
+ca22690 is worse than that of b383f27 from placement on (+5.7 against
++41.6 ps at ideal clocks, gate branches 532 to 550 ps after balancing
+against a 500 ps budget). Its netlist also changed in between (the store
+declaration of design review D1) and the cause has not been traced.
 
 The 05b4bde rows come from the flow's own reports (flow SDC with the scan
 enable free for hold repair, estimated parasitics); the other rows from
@@ -61,7 +77,9 @@ Records:
 - ``r08_rtl_freeze.rst``: RTL freeze, outline, pins, macros and grid
 - ``r09_writer_rule.rst``: the neighbor writer rule checked at the port
 - ``r10_rtl_check.rst``: the causes of the ``rtl`` check's misses
-- ``r11_eco_stage.rst``: the ECO stage on the routed database, stopped in
-  detailed routing
+- ``r11_eco_stage.rst``: the first ECO stage on the routed database,
+  stopped in detailed routing
 - ``r12_setup_closure.rst``: plane rows, placement margin, gate clones and
   branch balance, and the second full run
+- ``r13_eco_closure.rst``: useful skew and a whole reroute in the ECO
+  stage, setup, hold and slew met on the routed base of 7a3caf0

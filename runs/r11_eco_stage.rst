@@ -125,6 +125,11 @@ script.
 Fix that follows
 ----------------
 
+The second form of the stage (run record "ECO closure") takes every wire
+out and routes the whole block along the kept global routes, so that pin
+access runs with no wire in place. The options below were the ones
+considered before it.
+
 - Before ``detailed_route``, destroy the wires of every net with a pin
   on a cell beside a new or moved cell as well, or keep new cells a site
   away from such pins with placement padding. Neither has been written
