@@ -93,6 +93,128 @@ global_route -start_incremental
 # because a route restored from the stored guides can miss the pins of a changed net (RSZ-0074).
 est::set_parasitics_src placement
 
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  utl::error FLW 969 "[get_full_name $cell] has no pin $name"
+}
+
+# GATE BRANCH BALANCE
+# The flow balances the mean clock arrival of the gate branches on placement estimates, and the
+# routed clock wires move them by 5 to 9 ps (run record "Setup closure"). On sign-off's parasitics,
+# the branches that arrive earliest get one delay buffer each at their gate's clock input (at the
+# root buffer for the ungated registers). The stage picks the cut, from the arrivals and the
+# measured delay of one buffer, that gives the smallest spread against the plan's budgets (30 ps
+# at SS, 20 ps at FF), and inserts nothing unless that lowers the larger of the two shares.
+set balance_master BUFx2_ASAP7_75t_L
+set balance_buffers 0
+
+proc branch_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set owner [$driver getInst]
+    set master [[$owner getMaster] getName]
+    if {[string match ICG* $master]} { return [list [$owner getName] CLK] }
+    if {![regexp {^(BUF|HB)} $master]} break
+    set net [[$owner findITerm A] getNet]
+  }
+  return [list clkbuf_regs_0_clk A]
+}
+
+proc branch_means {} {
+  set branches [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [cell_pin [sta::find_instance [$inst getName]] CLK]
+    dict lappend branches [branch_root $inst] \
+      [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+  }
+  set means {}
+  dict for {root arrivals} $branches {
+    set slow 0.0
+    set fast 0.0
+    foreach pair $arrivals {
+      set slow [expr {$slow + [lindex $pair 0]}]
+      set fast [expr {$fast + [lindex $pair 1]}]
+    }
+    lappend means [list $root [expr {$slow / [llength $arrivals]}] [expr {$fast / [llength $arrivals]}]]
+  }
+  return [lsort -real -index 1 $means]
+}
+
+proc spread {means {count 0} {slow_step 0} {fast_step 0}} {
+  set slow {}
+  set fast {}
+  set k 0
+  foreach branch $means {
+    lassign $branch root mean_slow mean_fast
+    if {$k < $count} {
+      set mean_slow [expr {$mean_slow + $slow_step}]
+      set mean_fast [expr {$mean_fast + $fast_step}]
+    }
+    lappend slow $mean_slow
+    lappend fast $mean_fast
+    incr k
+  }
+  set slow [lsort -real $slow]
+  set fast [lsort -real $fast]
+  return [list [expr {[lindex $slow end] - [lindex $slow 0]}] [expr {[lindex $fast end] - [lindex $fast 0]}]]
+}
+
+proc share {pair} { return [expr {max([lindex $pair 0] / 30.0, [lindex $pair 1] / 20.0)}] }
+
+set means [branch_means]
+lassign [spread $means] slow_spread fast_spread
+utl::info FLW 971 [format "%d gate branches, spread of their means %.1f ps at SS and %.1f ps at FF" \
+  [llength $means] $slow_spread $fast_spread]
+
+# One buffer on the earliest branch gives its delay at both corners.
+proc insert_balance {root} {
+  global balance_master balance_buffers
+  lassign $root name pin_name
+  set pin [cell_pin [sta::find_instance $name] $pin_name]
+  incr balance_buffers
+  insert_buffer -buffer_cell $balance_master -load_pins [list $pin] \
+    -buffer_name eco_balance_$balance_buffers -net_name eco_balance_net_$balance_buffers
+  [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+}
+set first [lindex $means 0 0]
+insert_balance $first
+set after [branch_means]
+foreach branch $after {
+  if {[lindex $branch 0] eq $first} {
+    set slow_step [expr {[lindex $branch 1] - [lindex $means 0 1]}]
+    set fast_step [expr {[lindex $branch 2] - [lindex $means 0 2]}]
+  }
+}
+utl::info FLW 972 [format "one balance buffer delays a branch by %.1f ps at SS and %.1f ps at FF" $slow_step $fast_step]
+
+set best_count 1
+set best_share [share [spread $means 1 $slow_step $fast_step]]
+for {set count 2} {$count < [llength $means]} {incr count} {
+  set value [share [spread $means $count $slow_step $fast_step]]
+  if {$value < $best_share} { set best_share $value; set best_count $count }
+}
+if {$best_share < [share [list $slow_spread $fast_spread]]} {
+  foreach branch [lrange $means 1 [expr {$best_count - 1}]] { insert_balance [lindex $branch 0] }
+} else {
+  # The trial buffer is taken out again.
+  set buffer [[ord::get_db_block] findInst eco_balance_1]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] { if {[$iterm getInst] ne $buffer} { lappend loads $iterm } }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbNet_destroy $output
+  set balance_buffers 0
+}
+lassign [spread [branch_means]] slow_spread fast_spread
+utl::info FLW 973 [format "%d balance buffers, spread %.1f ps at SS and %.1f ps at FF (estimate)" \
+  $balance_buffers $slow_spread $fast_spread]
+report_figures "branches balanced ($balance_buffers buffers, estimate)"
+
 # USEFUL SKEW
 # A register that misses setup because its clock arrives early gets a delay buffer in front of its
 # clock pin, when the paths that it launches and the shortest path into its data pin both have room
@@ -112,13 +234,6 @@ proc pin_slack {pin side} {
 }
 
 proc arrival {pin} { return [get_property $pin arrival_max_rise] }
-
-proc cell_pin {cell name} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
-  }
-  utl::error FLW 969 "[get_full_name $cell] has no pin $name"
-}
 
 proc useful_skew {} {
   global setup_margin hold_margin skew_master skew_buffers skew_step
