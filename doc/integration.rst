@@ -37,14 +37,16 @@ Clock tree
 The tree is built for the block's own clock pin. Gates of more than 160
 registers are cloned by location, and early gate branches are held back
 by delay buffers at their gate's clock input (the plan, Clock tree
-budget). Measured with ``make clock_tree`` on the routed database of the
-base (commit 7a3caf0, flow extraction):
+budget). The ECO stage delays the clocks of registers that capture
+early by one or two buffers (about 20 ps each at SS). Measured with
+``make clock_tree`` on the ECO database of the base (ECO stage of
+e984353 on the routed database of 7a3caf0, flow extraction):
 
 ======  ======================  ================================
 corner  mean insertion delay    spread of the branch means
 ======  ======================  ================================
-SS      440.6 ps                31.9 ps (139 branches)
-FF      225.0 ps                23.7 ps
+SS      440.1 ps                32.5 ps (139 branches)
+FF      224.8 ps                23.5 ps
 ======  ======================  ================================
 
 The chip's clock must reach ``clk`` with the driver and within the input
@@ -156,9 +158,10 @@ models' clock tree delays include the typical load of the SRAM clock
 pins.
 
 The base's views were written by ``make views`` from the routed
-database of commit 7a3caf0 (8 minutes). That database is not signed off:
-it misses setup by 18.9 ps and hold by 3.1 ps, and the models carry those
-misses. Outline, pins, macro placement and power grid are
+database of commit 7a3caf0 (8 minutes), before its ECO stage. That
+database misses setup by 18.9 ps and hold by 3.1 ps, and the models carry
+those misses. ``make views`` now reads the ECO database, and has not run
+on it yet. Outline, pins, macro placement and power grid are
 frozen for both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions

@@ -3,9 +3,10 @@ Caroni-IMD release status
 
 Release 1.0 is defined as the commit whose ``make signoff`` run, from a
 clean checkout, gives the README's figures for both revisions. No such
-run has been made yet, so release 1.0 is not cut. The figures in the
-README come from the stage-by-stage build of the base at commit 7a3caf0
-and its sign-off run, and from the final drop's placement.
+run has been made yet, so release 1.0 is not cut. The base figures in
+the README come from the ECO stage of e984353 on the routed database of
+7a3caf0 and the sign-off run of that ECO database; the final-drop
+figures from its global route.
 
 Verdicts
 --------
@@ -13,9 +14,9 @@ Verdicts
 ====================================  ===========================  =====================================
 configuration                         run                          verdict
 ====================================  ===========================  =====================================
-``signoff/caroni_imd.toml``           ``signoff run --record`` on  SIGNOFF OPEN: rtl, slack and
-(base)                                the routed database of       electrical open, 25 checks passed
-                                      7a3caf0                      (runs/signoff.csv)
+``signoff/caroni_imd.toml``           ``signoff run --record`` on  VERDICT_BASE
+(base)                                the ECO database of
+                                      7a3caf0 (base_eco)
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF FAIL: lock, design, bench,
 (final drop)                          on the checkout of a8c51ff   coverage (99.7%, 99.5%) and mutants
                                                                    (30 of 30, 18 of 20) passed; every
@@ -29,15 +30,19 @@ holds a row, since the release bars allow nothing open.
 Pending
 -------
 
-- Base setup at SS: -18.9 ps on 11 endpoints, TNS -0.069 ns.
-- Base hold: -2.7 ps at FF on 6 endpoints, -3.1 ps at SS from
-  ``scan_in[2]``.
-- Base slew over 0.32 ns at 42 pins at SS, and ``scan_in[2]`` without a
-  port buffer.
-- Base ``rtl`` check: 114 registers of the lanes' ``shifted7``.
-- Skew between gate branch means on the routed base: 31.9 ps at SS and
-  23.7 ps at FF, against 30 and 20.
-- Final drop: utilization 53.2% placed against 48.6 +-2, setup -3.2 ps at
-  global route, and no detailed route, views or layout sign-off yet.
-- The ECO stage stops in detailed routing, so it is not part of ``make
-  signoff``.
+- Base ``rtl`` check on the ECO database of 7a3caf0: 114 registers of
+  the lanes' ``shifted7``. The synthesized netlist of 3211bf8 passes the
+  check and its routed netlist fails with the same 114, so the misses
+  arise between synthesis and the routed database; the step is not
+  found.
+- The routed base of 3211bf8 before its ECO stage: setup -32.8 ps at SS
+  on 19 endpoints, hold -5.6 ps at FF on 14 (sign-off's slack check).
+- Skew between gate branch means on the ECO database: 32.5 ps at SS and
+  23.5 ps at FF, against 30 and 20 (own check). The ECO stage of 1a46ec4
+  balances the branches on sign-off's parasitics (estimate 23.6 and
+  15.4 ps) and has not routed yet.
+- Final drop: utilization 53.2% placed against 48.6 +-2 (flow of
+  b383f27); in the flow of ca22690 setup -59.6 ps at global route and
+  gate branches over the 500 ps insertion budget; no detailed route,
+  views or layout sign-off yet.
+- ``make signoff`` has not run in one piece from a clean checkout.

@@ -28,6 +28,7 @@ satd8    b383f27    global route     -3.2       -0.007      +5.0  0         --  
 eco      e984353    ECO on 7a3caf0   +3.6       0           +3.2  0         0    109,741 cells, 86 skew buffers
 base     3211bf8    placed           +19.5      0           --    --        --   flow's place repair (ideal clocks)
 base     3211bf8    global route     -17.6      -0.54       +5.0  0         --   wirelength 916,610 um
+base     3211bf8    routed, GDS      -32.8      -0.240      -5.6  0         0    96 min, 37.2 GB detailed route
 satd8    ca22690    placed           +5.7       0           --    --        --   flow's place repair (ideal clocks)
 satd8    ca22690    global route     -59.6      -5.34       +3.0  0         --   wirelength 1,110,698 um
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
@@ -39,8 +40,10 @@ final drop, built on the base's floorplan (check_frozen passed); its
 detailed route was stopped on purpose, because it needs the memory of a
 whole route and did not fit beside the base's sign-off in that session. The routed row is
 sign-off's (extracted parasitics, both corners, both modes). Pictures of
-the routed run: ``routed.png``, ``routed_congestion.png`` and
-``routed_ir_drop.png``, reduced from the flow's final report images.
+the ECO database (eco row): ``routed.png``, ``routed_congestion.png`` and
+``routed_ir_drop.png``, reduced from the final report images of the flow
+variant ``base_eco`` with ImageMagick (``convert -resize 900x -colors
+256``, 600 wide for the IR picture).
 
 The eco row is the ECO stage of e984353 on the routed database of
 7a3caf0 (run record "ECO closure"): setup and hold from sign-off's
@@ -49,8 +52,9 @@ The 3211bf8 base run is the first flow with a 15% slew margin and more of
 M2 and M3 held back in global route; its first detailed-route iteration
 left 29,365 violations against 35,679 for 7a3caf0. The satd8 run of
 ca22690 is worse than that of b383f27 from placement on (+5.7 against
-+41.6 ps at ideal clocks, gate branches 532 to 550 ps after balancing
-against a 500 ps budget). Its netlist also changed in between (the store
++41.6 ps at ideal clocks; at the tree a mean insertion of 540.8 ps at SS
+and 280.0 ps at FF against 500 and 260, and branch means 39.2 ps apart
+at FF). Its netlist also changed in between (the store
 declaration of design review D1) and the cause has not been traced.
 
 The 05b4bde rows come from the flow's own reports (flow SDC with the scan

@@ -114,33 +114,36 @@ Not run
   and no bench, equivalence or timing run covers that copy.
 - ``equiv``, ``bench`` and timing were not run on the new netlist.
 
-The routed base of 7a3caf0
---------------------------
+Synthesized against routed netlists
+-----------------------------------
 
 The routed database of 7a3caf0 was synthesized before the RTL change of
-6f6608a, which is the second fix above. Sign-off ran against the checkout
-with the change, and failed 114 of 15,161 registers: the ``shifted7``
-bits of every lane behind the merged copies of ``shift6[1]``, the case
-that the table above shows for the array fix alone.
+6f6608a. Sign-off ran against the checkout with the change, and failed
+114 of 15,161 registers: the ``shifted7`` bits of every lane behind the
+merged copies of ``shift6[1]``.
 
 ``signoff run -j 2 --only rtl`` on the synthesized netlist of 3211bf8
 (base RTL with 6f6608a, flow/synth.tcl with the array fix, 1_synth.odb as
-the database, no scan flops) passed, in 334 s:
+the database, no scan flops) passed, in 334 s. On the routed database of
+the same commit (scan flops, placement and routing repairs) it failed
+again, in 416 s, with the same 114 registers and 77 RTL registers
+without partner as on 7a3caf0:
 
 =========================  ===========  ===========  =======  ==========
-synthesis, RTL             differ       undecided    result   registers
+netlist of 3211bf8         differ       undecided    result   registers
 =========================  ===========  ===========  =======  ==========
-3211bf8, with 6f6608a      0            170          pass     15,170
+synthesized, 1_synth.odb   0            170          pass     15,170
+routed, 6_final.odb        114          --           fail     15,161
 =========================  ===========  ===========  =======  ==========
 
-Registers is the check's own count of RTL registers compared (15,000
-proved, 170 undecided); it counts other than the flop figures of the
-synthesis statistics above.
+Registers is the check's own count of RTL registers compared; it counts
+other than the flop figures of the synthesis statistics above. In the
+synthesized run the 170 undecided points rest on the check's 64 random
+runs of 20,000 cycles (the ``group_sum`` registers of the filtered
+Hadamard engine and the ``u_dt`` coordinates, as before).
 
-The 170 points that rest on the check's 64 random runs of 20,000 cycles
-are the ``group_sum`` registers of the filtered Hadamard engine and the
-``u_dt`` coordinates, as before. The check compared with ``scan_en = 0``
-and left the 16 scan outputs out.
-
-Not run: ``rtl`` on a routed netlist of this RTL. The base flow of 3211bf8
-gives that figure.
+So the RTL change of 6f6608a is not what decides the pairing of the lane
+copies; the misses come in between synthesis and the routed database
+(scan swap, placement and timing repairs), and we have not found the
+step. Both runs compared with ``scan_en = 0`` and left the 16 scan
+outputs out.

@@ -151,9 +151,8 @@ Not run
 - This run started from sign-off parasitics that the record run of the
   same database had written, with the same command that ``make eco``
   runs; ``make eco`` did not run in one piece.
-- The routed database of 7a3caf0 was synthesized before the RTL change
-  of 6f6608a, so the ``rtl`` check fails on it (run record "RTL
-  comparison misses").
+- The ``rtl`` check fails on the ECO database, as on every routed
+  netlist so far (run record "RTL comparison misses").
 - Whether the whole stage repeats exactly is not known. The repairs gave
   the same figure lines in all three starts (one at 4 threads that
   stopped before routing, two at 8).
