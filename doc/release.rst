@@ -14,9 +14,10 @@ Verdicts
 ====================================  ===========================  =====================================
 configuration                         run                          verdict
 ====================================  ===========================  =====================================
-``signoff/caroni_imd.toml``           ``signoff run --record`` on  VERDICT_BASE
-(base)                                the ECO database of
-                                      7a3caf0 (base_eco)
+``signoff/caroni_imd.toml``           ``signoff run --record`` on  SIGNOFF OPEN: rtl open, 27 checks
+(base)                                the ECO database of          passed (runs/signoff.csv)
+                                      7a3caf0 (base_eco),
+                                      checkout of 9cacbca
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF FAIL: lock, design, bench,
 (final drop)                          on the checkout of a8c51ff   coverage (99.7%, 99.5%) and mutants
                                                                    (30 of 30, 18 of 20) passed; every
