@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: synth units floorplan place cts global_route route final eco scan_shift views signoff signoff_checks ci clean model xprop
-.PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow
+.PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow rtl_unscanned
 
 # FINAL DROP SOURCES
 # rtl/, tb/, model/ and tests/cases/ are copied to build/satd8/src and every patch in eco/satd8 is
@@ -155,6 +155,22 @@ clock_tree:
 	  || failed="$$failed FF"; \
 	if [ -n "$$failed" ]; then echo "clock_tree FAILED:$$failed"; exit 1; fi
 
+# RTL CHECK OF THE FUNCTIONAL NETLIST
+# Sign-off's rtl check fails on the scan netlist where it passes on the same netlist with each scan
+# flip-flop replaced by its plain twin (signoff/pending, run record "RTL comparison misses"). This
+# stand-in writes that copy of the signed-off database, after tracing every scan flip-flop's enable
+# back to the scan_en port, and runs sign-off's rtl check on it. Either step failing fails it.
+RTL_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+RTL_UNSCANNED = build/signoff/$(FLOW_VARIANT)_unscanned
+rtl_unscanned:
+	@test -s $(RTL_DATABASE) || { echo "rtl_unscanned: $(RTL_DATABASE) is missing" >&2; exit 1; }
+	rm -rf $(RTL_UNSCANNED) && mkdir -p $(RTL_UNSCANNED)
+	UNSCAN_DATABASE=$(RTL_DATABASE) UNSCAN_OUTPUT=$(RTL_UNSCANNED)/unscanned.odb \
+	  openroad -no_splash -exit -threads 2 scripts/rtl_unscanned/unscan.tcl
+	sed -e 's#^odb = .*#odb = "$(RTL_UNSCANNED)/unscanned.odb"#' -e '/^gds = /d' $(SIGNOFF_CONFIG) \
+	  > $(RTL_UNSCANNED).toml
+	signoff run -j 2 --only rtl --out $(RTL_UNSCANNED)/signoff $(RTL_UNSCANNED).toml
+
 # HAND-OFF VIEWS
 # The views are written in ORFS's environment, since only its make resolves the platform's library
 # lists and extraction rules. Every session is pinned to four threads. A step that fails does not
@@ -225,6 +241,7 @@ signoff_checks:
 	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(RESULTS)/4_cts.odb || failed="$$failed clock_tree_cts"; \
 	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed clock_tree_routed"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
+	$(MAKE) --no-print-directory rtl_unscanned || failed="$$failed rtl_unscanned"; \
 	$(MAKE) --no-print-directory model || failed="$$failed model"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \

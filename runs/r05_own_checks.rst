@@ -255,3 +255,19 @@ Seen to fail on a DEF with one M8 segment and with no DEF::
    FAIL  routing_layers         routed database without its DEF (CHECK_DEF)
 
 On the flow's 6_final.def of 7a3caf0 it passes.
+
+Un-scanned copy for the rtl check
+---------------------------------
+
+``scripts/rtl_unscanned/unscan.tcl`` (``make rtl_unscanned``) was run on
+a copy of the ECO database of 7a3caf0 in which
+``tests/cases/rtl_unscanned/bad_scan_enable.tcl`` had moved the SE pin
+of one scan flip-flop to the flip-flop's own output::
+
+   [INFO FLW-0941] 1 scan enables driven from arr_ready$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L)
+   [INFO FLW-0941] 14620 scan enables driven from scan_en
+   [ERROR FLW-0942] 1 problems, the first: arr_ready$_SDFFE_PP0P_: SE from arr_ready$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L)
+
+OpenROAD exited with status 1 and wrote no copy. On the unchanged
+database all 14,621 enables trace to ``scan_en`` and the copy is written
+(run record "RTL comparison misses").

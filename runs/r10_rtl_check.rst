@@ -147,3 +147,80 @@ copies; the misses come in between synthesis and the routed database
 (scan swap, placement and timing repairs), and we have not found the
 step. Both runs compared with ``scan_en = 0`` and left the 16 scan
 outputs out.
+
+Scan flip-flops and the pairing of merged registers
+---------------------------------------------------
+
+To find the step, we ran ``signoff run -j 2 --only rtl`` on the saved
+databases of each flow stage of 3211bf8, in a configuration that names
+that database and no GDS:
+
+=============================  ===========================  =======  ======
+database of 3211bf8            netlist change               differ   result
+=============================  ===========================  =======  ======
+``1_synth.odb``                synthesis                    0        pass
+``2_1_floorplan.odb``          scan flip-flops, no chains   14,616   fail
+``3_1_place_gp_skip_io.odb``   same                         14,616   fail
+``3_3_place_gp.odb``           chains stitched              114      fail
+``3_4_place_resized.odb``      slew and load repair         114      fail
+``3_place.odb``                setup repair                 114      fail
+``4_1_cts.odb``                gate clones, clock tree      114      fail
+``6_final.odb``                routed                       114      fail
+=============================  ===========================  =======  ======
+
+The 14,616 misses of the two floorplan databases come from the scan
+flip-flops whose SE and SI pins are not yet connected; they are no
+finding. The 114 misses start at ``3_3_place_gp.odb``. Against the
+synthesized netlist, that database has only the scan flip-flops (each
+DFFHQN made again as its SDFH twin by ``flow/scan_swap.tcl``, with the
+same CLK, D and QN nets), the chains (SI from the previous flip-flop's
+QN, SE from ``scan_en``) and the floorplan's sizing and pin swaps. Its
+set of flip-flop names equals the synthesized netlist's.
+
+We then wrote copies in which every SDFH is replaced again by its plain
+twin with the same CLK, D and QN nets (``scripts/rtl_unscanned/unscan.tcl``),
+so that the copy is the functional netlist that the scan flip-flops give
+with ``scan_en`` low, which is how the check compares them:
+
+=======================================  =======  ==========  ======
+database                                 differ   undecided   result
+=======================================  =======  ==========  ======
+``3_3_place_gp.odb`` of 3211bf8          114      411         fail
+same, scan flip-flops replaced           0        170         pass
+same, SE of every SDFH also held at 0    114      --          fail
+ECO database of 7a3caf0 (``base_eco``)   114      --          fail
+same, scan flip-flops replaced           0        173         pass
+=======================================  =======  ==========  ======
+
+The third row adds ``"SDFHx1_ASAP7_75t_L/SE" = 0`` to the ``hold`` of
+``[[inserted]]`` (the only scan flip-flop in the netlist); it fails in the
+same way. So the check's result depends on scan flip-flops that its own
+hold puts in functional mode: with them, the RTL copies of
+``shift6[1]`` in lanes 1 to 7 and ``rows6[21]`` in every lane lose their
+partner (the flops that synthesis merged them into), and the
+``shifted7`` registers behind them differ; without them, every point is
+proved or rests on the random runs, as for the synthesized netlist. The
+sign-off command's documentation says that merged registers are paired
+and that scan is compared in functional mode, so we take this as a fault
+of the command. It stays open in signoff/pending as a ``tool:`` row.
+
+Stand-in
+--------
+
+``make rtl_unscanned`` (part of ``make signoff``) runs
+``scripts/rtl_unscanned/unscan.tcl`` on the signed-off database and
+sign-off's ``rtl`` check on the copy that it writes. Before writing, the
+script traces every scan flip-flop's SE pin back through buffers, delay
+cells and inverter pairs, and fails unless each one reaches the
+``scan_en`` port; it fails too on a flip-flop that is neither a scan
+flip-flop nor a clock gate. The copy then differs from the signed-off
+netlist only in flip-flops whose scan input the enable deselects. The
+script was seen to fail on a bad input
+(``tests/cases/rtl_unscanned/bad_scan_enable.tcl`` moves one SE pin to
+the flip-flop's own output: FLW-0942, exit 1, no copy written). What
+the stand-in does not cover: the scan path itself (SI and SE), which the
+scan shift simulation tests. The equality of the two cells with SE low
+rests on their Liberty functions as read: ``next_state`` of
+``SDFHx1_ASAP7_75t_L`` is ``(!D * !SE) + (!D * !SI) + (SE * !SI)``, which is
+``!D`` with SE low, and that of ``DFFHQNx1_ASAP7_75t_L`` is ``!D``; both
+drive QN from ``IQN`` on the rising edge of CLK (slow LVT library).
