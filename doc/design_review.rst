@@ -209,7 +209,12 @@ has not run yet. Bench results are from the sign-off run of commit
      - Final drop: the plan said the ``imd_had8`` block store could not
        shrink, but its 2,400 enable flops each take a hold mux on ASAP7.
      - low
-     - Plan corrected. Five clock gates would remove about 2,400 cells
-       (estimate); not made yet.
-     - the satd8 synthesis count
-     - open, size only
+     - Five clock gates (A bank 0, A bank 1, B, C, E, each shared by both
+       copies) write the store in place of the hold muxes, and
+       ``imd_had8`` takes ``scan_en`` for their test enable. ``store_a``
+       is split by bank, since synthesis cannot map one array written
+       from two gated clocks.
+     - the satd8 synthesis count, the satd8 bench and four-state run
+     - fixed: 117,596 cells and 23,180 um2 at synthesis (was 122,708 and
+       23,678); bench 15 of 15, XPROP PASS, coverage 99.7% and 99.5%,
+       mutants 30 of 30 and 18 of 20 on the patched copy

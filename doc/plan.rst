@@ -1143,7 +1143,11 @@ estimates from the generic count). The block store is the largest part
 left. Its 2,400 flops load with an enable on the free-running clock, and
 ASAP7 has no enable flop, so each takes a hold mux. Five clock gates
 (A bank 0, A bank 1, B, C and E, shared by both copies) would remove
-those muxes, about 2,400 cells by estimate. That change is not made yet.
+those muxes, about 2,400 cells by estimate. The gates are now in the
+patch (design review D3), and synthesis gives 117,596 cells and 23,180
+um2, 11.9% more cell area than the base, against 122,708 cells and
+23,678 um2 without them. The count fell by 5,112 cells, about twice the
+estimate, and we have not broken the difference down.
 
 Patch and build
 ~~~~~~~~~~~~~~~

@@ -89,16 +89,17 @@ index f5a568f..0448c6a 100644
  endmodule
 diff --git a/rtl/imd_had8.sv b/rtl/imd_had8.sv
 new file mode 100644
-index 0000000..1a8b3a8
+index 0000000..e87ebb0
 --- /dev/null
 +++ b/rtl/imd_had8.sv
-@@ -0,0 +1,282 @@
+@@ -0,0 +1,318 @@
 +// 8x8 SATD of both copies, formed from the 4x4 transforms of the four blocks of each 8x8.
 +module imd_had8
 +  import imd_pkg::*;
 +(
 +  input  logic         clk,
 +  input  logic         rst,
++  input  logic         scan_en,           // holds the store's clock gates open in shift
 +  input  logic         clear,             // CU start, the next block opens an 8x8
 +  input  logic         in_valid,          // one 4x4 transform of each copy
 +  input  logic [239:0] in_plain,          // entry i at bits 15i+14..15i, signed
@@ -152,26 +153,61 @@ index 0000000..1a8b3a8
 +  // Every step reads all four blocks, for four cycles after E. The next
 +  // 8x8's A can arrive two cycles after E, so A alternates between two
 +  // registers. Its B, C and E arrive after the last step has read them.
-+  logic [15:0][14:0]      store_a [2][2]; // copy, bank, entry
++  // Each of the five stores (A in two banks, B, C, E) of both copies has a
++  // clock gate of its own, which opens for the one cycle that writes it, in
++  // place of a hold mux in front of each of its 480 flip-flops.
++  logic [15:0][14:0]      store_a0 [2];   // copy, entry, bank 0
++  logic [15:0][14:0]      store_a1 [2];   // bank 1
 +  logic [15:0][14:0]      store_b [2];
 +  logic [15:0][14:0]      store_c [2];
 +  logic [15:0][14:0]      store_e [2];
 +  logic [239:0]           incoming [2];
++  logic [4:0]             store_en;       // A bank 0, A bank 1, B, C, E
++  logic [4:0]             store_clk;
 +
 +  assign incoming[0] = in_plain;
 +  assign incoming[1] = in_filt;
 +
-+  always_ff @(posedge clk) begin
-+    for (int copy = 0; copy < 2; copy++) begin
-+      if (in_valid && quad == 2'd0)
-+        store_a[copy][bank] <= incoming[copy];
-+      if (in_valid && quad == 2'd1)
-+        store_b[copy] <= incoming[copy];
-+      if (in_valid && quad == 2'd2)
-+        store_c[copy] <= incoming[copy];
-+      if (in_valid && quad == 2'd3)
-+        store_e[copy] <= incoming[copy];
-+    end
++  always_comb begin
++    store_en[0] = in_valid && quad == 2'd0 && !bank;
++    store_en[1] = in_valid && quad == 2'd0 && bank;
++    store_en[2] = in_valid && quad == 2'd1;
++    store_en[3] = in_valid && quad == 2'd2;
++    store_en[4] = in_valid && quad == 2'd3;
++  end
++
++  for (genvar g = 0; g < 5; g++) begin : g_store_gate
++    imd_clock_gate u_gate (
++      .clk     (clk),
++      .en      (store_en[g]),
++      .test_en (scan_en),
++      .gclk    (store_clk[g])
++    );
++  end
++
++  always_ff @(posedge store_clk[0]) begin
++    for (int copy = 0; copy < 2; copy++)
++      store_a0[copy] <= incoming[copy];
++  end
++
++  always_ff @(posedge store_clk[1]) begin
++    for (int copy = 0; copy < 2; copy++)
++      store_a1[copy] <= incoming[copy];
++  end
++
++  always_ff @(posedge store_clk[2]) begin
++    for (int copy = 0; copy < 2; copy++)
++      store_b[copy] <= incoming[copy];
++  end
++
++  always_ff @(posedge store_clk[3]) begin
++    for (int copy = 0; copy < 2; copy++)
++      store_c[copy] <= incoming[copy];
++  end
++
++  always_ff @(posedge store_clk[4]) begin
++    for (int copy = 0; copy < 2; copy++)
++      store_e[copy] <= incoming[copy];
 +  end
 +
 +  // STEPS
@@ -256,7 +292,7 @@ index 0000000..1a8b3a8
 +      logic [15:0] b;
 +      logic [15:0] c;
 +      logic [15:0] e;
-+      a = 16'(signed'(store_a[entry_copy[i]][entry_bank[i]][i]));
++      a = 16'(signed'(entry_bank[i] ? store_a1[entry_copy[i]][i] : store_a0[entry_copy[i]][i]));
 +      b = 16'(signed'(store_b[entry_copy[i]][i])) ^ {16{entry_minus[i]}};
 +      c = 16'(signed'(store_c[entry_copy[i]][i]));
 +      e = 16'(signed'(store_e[entry_copy[i]][i])) ^ {16{entry_minus[i]}};
@@ -563,10 +599,10 @@ index c1fb934..df31b5a 100644
  
  endmodule
 diff --git a/rtl/imd_seq.sv b/rtl/imd_seq.sv
-index 374723c..433938a 100644
+index 374723c..a59e40b 100644
 --- a/rtl/imd_seq.sv
 +++ b/rtl/imd_seq.sv
-@@ -296,26 +296,47 @@ module imd_seq
+@@ -296,26 +296,48 @@ module imd_seq
    logic [16:0] satd_plain;
    logic [16:0] satd_filt;
  
@@ -617,6 +653,7 @@ index 374723c..433938a 100644
 -    .in_res    (res_filt),
 -    .out_valid (satd_filt_valid),
 -    .out_satd  (satd_filt)
++    .scan_en   (scan_en),
 +    .clear     (cu_start),
 +    .in_valid  (coef_valid),
 +    .in_plain  (coef_plain),
@@ -626,7 +663,7 @@ index 374723c..433938a 100644
    );
  
    always_ff @(posedge clk) begin
-@@ -332,6 +353,10 @@ module imd_seq
+@@ -332,6 +354,10 @@ module imd_seq
    logic [25:0]  split_cost;
    logic [31:0]  rank_bytes;
    logic [25:0]  unsplit_cost;
@@ -637,7 +674,7 @@ index 374723c..433938a 100644
  
    imd_rank u_rank (
      .clk            (gclk),
-@@ -340,9 +365,12 @@ module imd_seq
+@@ -340,9 +366,12 @@ module imd_seq
      .cfg_lambda     (cfg_lambda),
      .cfg_rate       (cfg_rate),
      .cfg_split_rate (cfg_split_rate),
