@@ -6,7 +6,8 @@ it and worked concrete cases through it. R1 to R11 are the findings on the
 architecture plan, and S1 to S6 are the cases of a second review of this
 plan and the interface specification. D1 to D3 come from the review of
 the final drop (the plan, Final drop, and its patches) by a reviewer who
-had no part in it. Each row gives the failing case,
+had no part in it, and D4 and D5 from a review of its store clock gates
+(D3) by another reviewer with no part in that change. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. The status gives the result of the run named, or says that it
 has not run yet. Bench results are from the sign-off run of commit
@@ -218,3 +219,26 @@ has not run yet. Bench results are from the sign-off run of commit
      - fixed: 117,596 cells and 23,180 um2 at synthesis (was 122,708 and
        23,678); bench 15 of 15, XPROP PASS, coverage 99.7% and 99.5%,
        mutants 30 of 30 and 18 of 20 on the patched copy
+   * - D4
+     - Final drop, store clock gates: before the first reset an unknown
+       enable gives a gated clock a 0-to-X edge, which simulation takes
+       as a rising edge, so a store word loads its input where it used
+       to stay unknown.
+     - low
+     - None. Only words not written since reset are touched, every word
+       is written before it is read, and no output changed. In the
+       reviewer's lockstep run of the old and new ``imd_had8`` it ended
+       by cycle 16.
+     - lockstep comparison of both versions (Icarus, 6 seeds of 200,000
+       cycles; Verilator, 3 seeds), ``make xprop REVISION=satd8``
+     - no difference after reset; XPROP PASS
+   * - D5
+     - Final drop, store clock gates: the store now sits on 15 more gate
+       branches after cloning, so its writes from ungated registers can
+       miss hold at FF and its reads setup at SS, and hold buffers can
+       eat into the cells saved.
+     - low
+     - None in the RTL. The branch balance of the flow and of the ECO
+       stage covers the new branches.
+     - the satd8 flow and sign-off
+     - open: not routed

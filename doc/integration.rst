@@ -38,16 +38,23 @@ The tree is built for the block's own clock pin. Gates of more than 160
 registers are cloned by location, and early gate branches are held back
 by delay buffers at their gate's clock input (the plan, Clock tree
 budget). The ECO stage delays the clocks of registers that capture
-early by one or two buffers (about 20 ps each at SS). Measured with
+early by one or two buffers (about 20 ps each at SS), after it has
+balanced the gate branches again on sign-off's parasitics. Measured with
 ``make clock_tree`` on the ECO database of the base (ECO stage of
-e984353 on the routed database of 7a3caf0, flow extraction):
+1a46ec4 on the routed base of the checkout's flow, the stage's
+extraction):
 
 ======  ======================  ================================
 corner  mean insertion delay    spread of the branch means
 ======  ======================  ================================
-SS      440.1 ps                32.5 ps (139 branches)
-FF      224.8 ps                23.5 ps
+SS      453.3 ps                24.7 ps (139 branches)
+FF      232.3 ps                16.2 ps
 ======  ======================  ================================
+
+Sign-off's clocks check on the same database finds 64 clock pins over
+the 60 ps slew limit at TT (up to 99.1 ps), most of them behind leaf
+buffers of one clone of the derived-tree gate that stand far from their
+registers (signoff/pending).
 
 The chip's clock must reach ``clk`` with the driver and within the input
 budget below. Port registers are timed against the mean arrival at the
@@ -157,11 +164,11 @@ passes through an SRAM, since every port has its own register, but the
 models' clock tree delays include the typical load of the SRAM clock
 pins.
 
-The base's views were written by ``make views`` from the routed
-database of commit 7a3caf0 (8 minutes), before its ECO stage. That
-database misses setup by 18.9 ps and hold by 3.1 ps, and the models carry
-those misses. ``make views`` now reads the ECO database, and has not run
-on it yet. Outline, pins, macro placement and power grid are
+The base's views were written by ``make views`` from the ECO database
+that the checkout builds (9 minutes, as part of ``make signoff_checks``
+on the checkout of f3de4c8). That database misses setup by 7.6 ps on 3
+endpoints and the FF slew limit on 14 pins (signoff/pending), and the
+models carry those misses. Outline, pins, macro placement and power grid are
 frozen for both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions
@@ -174,8 +181,10 @@ the final drop adds ``imd_had8`` and ranks CUs of 8x8 and larger on 8x8
 SATD, so the result's modes and flags can differ, while the cost field
 stays a 4x4 cost (interface specification, 8x8 SATD). The 16x16 sweep
 takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
-3,540. The final drop's views go to ``build/satd8/views``. They were not
-written, because its routed database was not built.
+3,540. The final drop also writes its 8x8 block store through five clock
+gates of its own, whose test enable is ``scan_en`` like every other
+gate's. The final drop's views go to ``build/satd8/views``. They were
+not written, because its routed database was not built.
 
 Power
 -----

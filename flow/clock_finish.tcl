@@ -175,6 +175,18 @@ proc branch_spread {branches} {
 lassign [branch_spread $branches] earliest target
 utl::info FLW 926 [format "%d branches arrive %.1f to %.1f ps before balancing" [llength $branches] $earliest $target]
 
+# Takes out the delay buffer that drives a gate's clock pin, if there is one.
+proc remove_last_delay {clock_pin} {
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match gate_delay_* [$driver getName]]} { return 0 }
+  set output [$clock_pin getNet]
+  set source [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  $clock_pin connect $source
+  odb::dbNet_destroy $output
+  return 1
+}
+
 # The target stays at the latest branch before balancing. A branch that overshoots by more than
 # half a buffer loses its last one again.
 set step 25.0
@@ -200,17 +212,7 @@ for {set round 0} {$round < 4} {incr round} {
       incr inserted
       incr changed
     }
-    if {$count < 0} {
-      set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-      if {[string match gate_delay_* [$driver getName]]} {
-        set output [$clock_pin getNet]
-        set source [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        $clock_pin connect $source
-        odb::dbNet_destroy $output
-        incr changed
-      }
-    }
+    if {$count < 0 && [remove_last_delay $clock_pin]} { incr changed }
   }
   if {!$changed} break
   estimate_parasitics -placement
@@ -224,6 +226,20 @@ for {set round 0} {$round < 4} {incr round} {
   lassign [branch_spread $branches] earliest latest
   utl::info FLW 927 [format "round %d: %d changes, delay buffers of %.1f ps, branches arrive %.1f to %.1f ps" \
     $round $changed $step $earliest $latest]
+}
+
+# A small branch whose one buffer is worth more than a step can swing past the target in every
+# round and end on the late side. Each branch still more than half a step late loses its last
+# buffer once more, with no buffer added after it.
+set removed 0
+foreach branch $branches {
+  lassign $branch clock_pin pins
+  if {[mean_arrival $pins] - $target > $step / 2 && [remove_last_delay $clock_pin]} { incr removed }
+}
+if {$removed} {
+  estimate_parasitics -placement
+  lassign [branch_spread $branches] earliest latest
+  utl::info FLW 928 [format "%d late branches lost a buffer, branches arrive %.1f to %.1f ps" $removed $earliest $latest]
 }
 global_connect
 

@@ -31,6 +31,9 @@ base     3211bf8    global route     -17.6      -0.54       +5.0  0         --  
 base     3211bf8    routed, GDS      -32.8      -0.240      -5.6  0         0    96 min, 37.2 GB detailed route
 satd8    ca22690    placed           +5.7       0           --    --        --   flow's place repair (ideal clocks)
 satd8    ca22690    global route     -59.6      -5.34       +3.0  0         --   wirelength 1,110,698 um
+satd8    ca22690    placed           +4.7       0           --    --        --   slew margin 0 (experiment)
+eco      1a46ec4    ECO on 3211bf8   -7.6       -0.016      +3.8  0         0    109,919 cells, 37 balance buffers
+satd8    8ebc7b5    placed           +13.0      0           --    --        --   119,138 cells, 51.8% placed
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -40,7 +43,7 @@ final drop, built on the base's floorplan (check_frozen passed); its
 detailed route was stopped on purpose, because it needs the memory of a
 whole route and did not fit beside the base's sign-off in that session. The routed row is
 sign-off's (extracted parasitics, both corners, both modes). Pictures of
-the ECO database (eco row): ``routed.png``, ``routed_congestion.png`` and
+the ECO database (eco row of 1a46ec4): ``routed.png``, ``routed_congestion.png`` and
 ``routed_ir_drop.png``, reduced from the final report images of the flow
 variant ``base_eco`` with ImageMagick (``convert -resize 900x -colors
 256``, 600 wide for the IR picture).
@@ -62,6 +65,15 @@ enable free for hold repair, estimated parasitics); the other rows from
 OpenSTA with ``flow/func.sdc``. Hold after the clock tree of 05b4bde
 reached +9.6 ps in the repair at global route, which had not finished, so
 the table gives no hold figure.
+
+The eco row of 1a46ec4 is the ECO stage on the routed base of 3211bf8,
+signed off on the checkout of f3de4c8 (setup and hold from sign-off's
+slack check). The satd8
+rows of 8ebc7b5 carry the store clock gates of design review D3; the
+experiment row of ca22690 reran its placement with the slew margin at 0
+and gave -230.5 ps before the place repair against -177.6 ps with 15%,
+so the margin is not what made ca22690 worse than b383f27 (the global
+placement of the changed netlist is identical in both runs).
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is
 written by ``signoff run --record``.

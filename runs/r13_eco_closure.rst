@@ -157,3 +157,60 @@ Not run
   the same figure lines in all three starts (one at 4 threads that
   stopped before routing, two at 8).
 - The views were not written from the ECO database.
+
+The stage of 1a46ec4 on the base of 3211bf8
+-------------------------------------------
+
+``make eco`` ran in one piece in a worktree of 1a46ec4 (8 threads, 1 h
+52 min, detailed route 1 h 41 min at 40.8 GB peak, router 30,007
+violations after its first iteration and 0 after its seventh), on the
+routed base of 3211bf8, whose flow files equal those of the checkout.
+Its figure lines, with some fields left out::
+
+   ECO before: setup/slow -32.77 ps, hold/fast -5.60 ps, setup endpoints 33, hold endpoints 15
+   [INFO FLW-0971] 139 gate branches, spread of their means 38.1 ps at SS and 20.6 ps at FF
+   [INFO FLW-0973] 37 balance buffers, spread 23.7 ps at SS and 15.9 ps at FF (estimate)
+   ECO useful skew (117 buffers, estimate): setup/slow -10.89 ps, hold/fast -12.05 ps
+   ECO setup repaired (estimate): setup/slow 10.01 ps, hold/fast 6.00 ps, slew/fast 0
+   ECO after (extracted): setup/slow -7.56 ps, hold/fast 3.80 ps, slew/fast 14, setup endpoints 3
+
+``signoff run --record`` on the result (checkout of f3de4c8, 30 min)
+gave SIGNOFF FAIL on slack, electrical and clocks, with rtl open; the
+three are now rows of signoff/pending:
+
+===============================  ==================  ==================
+figure                           ECO of e984353      ECO of 1a46ec4
+                                 on 7a3caf0          on 3211bf8
+===============================  ==================  ==================
+setup at SS                      +3.6 ps             -7.6 ps (3)
+hold at FF                       +3.2 ps             +3.8 ps
+slew pins over, FF               0                   14 (0.336 ns)
+clock pin slew at TT             36.0 ps             99.1 ps (64 pins)
+port skew at SS                  33.9 ps             46.5 ps
+branch spread SS / FF (own)      32.5 / 23.5 ps      24.7 / 16.2 ps
+insertion SS / FF (own)          440.1 / 224.8 ps    453.3 / 232.3 ps
+placed cells                     109,741             109,919
+===============================  ==================  ==================
+
+The branch balance meets the skew budgets after routing, as its dry run
+had estimated. The three setup misses all start at
+``u_refb.left_group[1]`` and end at ``left_arr`` bits; the stage left
+them at +10 ps, and the whole reroute took 17.6 ps from them. The slew
+misses appeared in the same way: the stage saw none at either corner
+before its reroute.
+
+Most of the clock pin slew misses have a cause in the tree, not in the
+stage. Of the 80 clock pins with the highest slew at SS, 61 hang on six
+leaf buffers of ``u_seq.u_dt.u_gate.u_icg_clone14``. In the tree
+database (``4_cts.odb``) these buffers stand 36 to 102 um from the
+centre of their registers (``clkbuf_3_7_0`` at x = 150 um, its 17
+registers at 190 to 222 um), and the leaf wires run on M2 to M4: the
+one to ``u_seq.dt_cost[25]`` has 36 um of M2 and 26.8 ps of wire delay,
+and 91.1 ps of slew at its pin at SS. Ten more pins hang on leaves of
+``u_cmd.desc_clk`` and ``u_cmd.split_clk``, one of them 56 um from its
+registers. The stage of e984353 on 7a3caf0 had a tree of another
+placement, and its clock pins passed. We have not found why the tree
+builder placed those leaves so far from their sinks.
+
+Not run: a second stage on this database, a clean-checkout ``make
+signoff``, and any change to the tree for the far leaves.
