@@ -650,17 +650,23 @@ pass it left gate branches 79 ps apart at SS (477 to 556 ps) and 44 ps
 at FF, with insertion near 515 ps at SS. We therefore build the tree in
 three steps:
 
-- Gates with more than 160 registers are cloned before the tree, one
-  clone for each group of at most 160 registers, found by halving the
-  group along the longer side of its box. A clone shares the enable and
-  the test enable of its gate and sits at the centre of its group, so
-  every gate drives a local tree of one or two levels.
+- Gates with more than 160 registers, or whose registers spread over
+  more than 60 um in either direction, are cloned before the tree, one
+  clone for each group of at most 160 registers within 60 um, found by
+  halving the group along the longer side of its box. A clone shares
+  the enable and the test enable of its gate and sits at the centre of
+  its group, so every gate drives a local tree of one or two levels. The
+  span limit came after a group of 88 registers over 147 um, where the
+  tree builder left leaf buffers up to 100 um from their registers and
+  64 clock pins missed the 60 ps slew limit after routing (run record
+  "ECO closure").
 - The tree builder then builds the tree above the gates and below each.
 - Each branch that arrives early at SS is held back by delay buffers
   (``BUFx2_ASAP7_75t_L``, about 22 ps at SS) at its gate's clock input,
   and the ungated registers at their root buffer, until the mean arrival
   of its registers is within half a buffer of the latest branch before
-  balancing.
+  balancing. A branch still more than half a buffer late after the last
+  round loses its last buffer.
 
 Holding early branches back costs insertion delay, which we accept,
 because the skew costs every path between branches in full and the

@@ -16,12 +16,14 @@ utl::info FLW 921 "[dict size $sram_clock_nets] SRAM clock pins held back from t
 # above, while a small gate is the other way round, and the builder balances the two with delay
 # chains that overshoot at SS. Each large gate is therefore cloned, one clone for each group of at
 # most CLOCK_GATE_SINKS registers, found by halving the sinks along the longer side of their box.
+# A group whose box is wider or taller than CLOCK_GATE_SPAN is halved too: the tree builder put
+# the leaf buffers of one such group (88 registers over 147 um) up to 100 um from their registers.
 # Every clone shares the enable and test enable of its original and sits at its group's centre,
 # so every gate drives a short local tree.
 set gate_limit $::env(CLOCK_GATE_SINKS)
+set gate_span [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]
 
-proc sink_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc sink_groups {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -31,11 +33,16 @@ proc sink_groups {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width <= $span && $height <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis [lsort -index 0 $sinks]]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [sink_groups [lrange $sorted $half end] $limit]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [sink_groups [lrange $sorted $half end] $limit $span]]
 }
 
 set gates {}
@@ -51,7 +58,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
   }
-  set groups [sink_groups $sinks $gate_limit]
+  set groups [sink_groups $sinks $gate_limit $gate_span]
   if {[llength $groups] < 2} continue
   set index 0
   foreach group $groups {
@@ -86,7 +93,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr index
   }
 }
-utl::info FLW 925 "$clones clock gate clones for groups of at most $gate_limit registers"
+utl::info FLW 925 "$clones clock gate clones for groups of at most $gate_limit registers and $::env(CLOCK_GATE_SPAN) um"
 
 # The enables now reach gates across the die, so their nets are buffered before the tree is built.
 set_dont_use $::env(DONT_USE_CELLS)

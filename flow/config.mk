@@ -66,6 +66,7 @@ export PLACE_SETUP_MARGIN = 45
 export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/clock_finish.tcl
 export CLOCK_GATE_SINKS = 160
+export CLOCK_GATE_SPAN = 60
 export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # A scan hop from QN to the next SI has about 16 ps of hold slack at FF with no skew, after the

@@ -34,6 +34,7 @@ satd8    ca22690    global route     -59.6      -5.34       +3.0  0         --  
 satd8    ca22690    placed           +4.7       0           --    --        --   slew margin 0 (experiment)
 eco      1a46ec4    ECO on 3211bf8   -7.6       -0.016      +3.8  0         0    109,919 cells, 37 balance buffers
 satd8    8ebc7b5    placed           +13.0      0           --    --        --   119,138 cells, 51.8% placed
+base     span       clock tree       --         --          --    --        --   105 clones, 2 leaves over 25 um
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -98,4 +99,7 @@ Records:
 - ``r12_setup_closure.rst``: plane rows, placement margin, gate clones and
   branch balance, and the second full run
 - ``r13_eco_closure.rst``: useful skew and a whole reroute in the ECO
-  stage, setup, hold and slew met on the routed base of 7a3caf0
+  stage, setup, hold and slew met on the routed base of 7a3caf0, and the
+  stage of 1a46ec4 on the base of 3211bf8
+- ``r14_tree_span.rst``: far leaf buffers behind a wide gate clone group
+  and late branches after the balance rounds, with their fixes
