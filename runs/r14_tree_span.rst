@@ -66,6 +66,25 @@ late after the rounds now loses its last buffer, with no buffer added
 after it. By the base's log the step takes nothing out there (its
 latest branch is 10.9 ps late, half a buffer 11.0 ps).
 
+With both fixes the drop's tree (patch of 8ebc7b5, 4 threads) passes
+the skew budgets and still misses the insertion budgets by 17 and 4 ps:
+
+===============================  ==============  ==============
+tree database of the final drop  before          with both fixes
+===============================  ==============  ==============
+gate clones                      92              129
+branches                         159             196
+leaf buffers over 25 um away     --              3
+insertion SS / FF (own check)    517.1 / 264.1   517.3 / 264.4
+branch spread SS / FF            45.0 / 29.8     29.4 / 19.5
+===============================  ==============  ==============
+
+The balance holds every branch back to the latest one, which arrives at
+517.1 ps at SS before balancing against 475.1 ps in the base, so the
+drop's insertion delay is set by its latest branch and not by the
+balance. We have not found why that branch is 42 ps later than the
+base's.
+
 Not run
 -------
 
