@@ -221,7 +221,9 @@ report_figures "branches balanced ($balance_buffers buffers, estimate)"
 # for the delay. The delay of the buffer is measured after each insertion, and a register that
 # still misses gets another while there is room. The paths into the scan input are left to the
 # hold repair, since a scan hop is never critical for setup.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# The whole reroute moves the slack of a path by up to 18 ps on the base (run record "ECO
+# closure"), so the repairs aim 20 ps above zero.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
 set skew_master BUFx2_ASAP7_75t_L
 set skew_buffers 0
@@ -278,7 +280,8 @@ for {set round 0} {$round < 3} {incr round} {
 report_figures "useful skew ($skew_buffers buffers, estimate)"
 
 # SLEW, CAPACITANCE, FANOUT
-repair_design -slew_margin 10 -cap_margin 10
+# Pins that the repair left below 90% of the limit came out up to 5% over it after the reroute.
+repair_design -slew_margin 20 -cap_margin 20
 report_figures "slew repaired (estimate)"
 
 # HOLD

@@ -214,3 +214,19 @@ builder placed those leaves so far from their sinks.
 
 Not run: a second stage on this database, a clean-checkout ``make
 signoff``, and any change to the tree for the far leaves.
+
+Margins for the next stage
+--------------------------
+
+The reroute took up to 17.6 ps of setup and moved pins that the repair
+had left under 90% of the slew limit to 5% over it. The stage now aims
+20 ps above zero for setup and repairs slew and capacitance with a 20%
+margin. A run of the changed stage on the same routed base of 3211bf8,
+stopped before routing (4 threads, estimates)::
+
+   ECO useful skew (288 buffers, estimate): setup/slow -10.89 ps, hold/fast -13.09 ps
+   ECO setup repaired (estimate): setup/slow 20.14 ps, hold/slow 11.80 ps, hold/fast 6.00 ps, slew/fast 0
+   [INFO FLW-0962] 861 cells added (0 delay cells), 80 resized, 0 moved
+
+against 117 skew buffers, +10.01 ps and 647 cells with the old margins.
+It has not been routed.
