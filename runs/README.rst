@@ -35,6 +35,7 @@ satd8    ca22690    placed           +4.7       0           --    --        --  
 eco      1a46ec4    ECO on 3211bf8   -7.6       -0.016      +3.8  0         0    109,919 cells, 37 balance buffers
 satd8    8ebc7b5    placed           +13.0      0           --    --        --   119,138 cells, 51.8% placed
 base     c4fe532    clock tree       --         --          --    --        --   105 clones, 2 leaves over 25 um
+base     c4fe532    global route     -13.6      -0.052      +5.0  0         --   8 threads
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
