@@ -36,6 +36,7 @@ eco      1a46ec4    ECO on 3211bf8   -7.6       -0.016      +3.8  0         0   
 satd8    8ebc7b5    placed           +13.0      0           --    --        --   119,138 cells, 51.8% placed
 base     c4fe532    clock tree       --         --          --    --        --   105 clones, 2 leaves over 25 um
 base     c4fe532    global route     -13.6      -0.052      +5.0  0         --   8 threads
+satd8    c4fe532    global route     -150.1     --          +3.3  0         --   one net 183.7 ps (see text)
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -75,7 +76,13 @@ rows of 8ebc7b5 carry the store clock gates of design review D3; the
 experiment row of ca22690 reran its placement with the slew margin at 0
 and gave -230.5 ps before the place repair against -177.6 ps with 15%,
 so the margin is not what made ca22690 worse than b383f27 (the global
-placement of the changed netlist is identical in both runs).
+placement of the changed netlist is identical in both runs). The satd8
+global route of c4fe532 (store clock gates and both tree fixes, 4
+threads) ended its repair at -34.4 ps on its own estimate, and at -150.1
+ps after the incremental global route that follows the repair: on the
+worst path, ``place16005`` drives 56 fF and its load ``place16004`` sees
+550 ps of slew and 183.7 ps of wire delay. We stopped the run before
+detailed routing and have not traced that net.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is
 written by ``signoff run --record``.
