@@ -81,8 +81,10 @@ global route of c4fe532 (store clock gates and both tree fixes, 4
 threads) ended its repair at -34.4 ps on its own estimate, and at -150.1
 ps after the incremental global route that follows the repair: on the
 worst path, ``place16005`` drives 56 fF and its load ``place16004`` sees
-550 ps of slew and 183.7 ps of wire delay. We stopped the run before
-detailed routing and have not traced that net.
+550 ps of slew and 183.7 ps of wire delay. That net has been the same
+since placement: ``place16005`` sits at x = 232 um and its loads at 107
+to 121 um. We stopped the run before detailed routing and have not found
+why neither repair of slew buffered it.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run and is
 written by ``signoff run --record``.
