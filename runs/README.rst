@@ -36,6 +36,7 @@ eco      1a46ec4    ECO on 3211bf8   -7.6       -0.016      +3.8  0         0   
 satd8    8ebc7b5    placed           +13.0      0           --    --        --   119,138 cells, 51.8% placed
 base     c4fe532    clock tree       --         --          --    --        --   105 clones, 2 leaves over 25 um
 base     c4fe532    global route     -13.6      -0.052      +5.0  0         --   8 threads
+base     c4fe532    routed           -21.3      -0.299      --    0         0    flow extraction; 103 min, 38.2 GB
 satd8    c4fe532    global route     -150.1     --          +3.3  0         --   one net 183.7 ps (see text)
 =======  =========  ===============  =========  ==========  ====  ========  ===  ==========================
 
