@@ -661,12 +661,30 @@ three steps:
   64 clock pins missed the 60 ps slew limit after routing (run record
   "ECO closure").
 - The tree builder then builds the tree above the gates and below each.
+- The builder pads some paths from the root with delay buffers. Those on
+  the path to the latest branch set the target of the balance below, and
+  on the final drop three of them (86 ps at SS) put it 42 ps behind the
+  base's. They are taken out one at a time, largest first, while each
+  removal brings its branch earlier by at least half the buffer's delay
+  and the latest branch earlier at all. A buffer that gives less is put
+  back, since its loads then slow the net above by about what it gave.
 - Each branch that arrives early at SS is held back by delay buffers
   (``BUFx2_ASAP7_75t_L``, about 22 ps at SS) at its gate's clock input,
   and the ungated registers at their root buffer, until the mean arrival
   of its registers is within half a buffer of the latest branch before
   balancing. A branch still more than half a buffer late after the last
   round loses its last buffer.
+- Whole buffers leave the branches up to half a buffer on either side of
+  the target at SS, which spreads them over about 25 ps at SS and 21 ps
+  at FF on the base. The same footprint comes in three threshold
+  voltages (SLVT, LVT, RVT), which differ by about 3 and 6 ps a buffer at
+  SS and 1 and 2 ps at FF. Each branch still more than a quarter of a
+  budget from the target at either corner gets the count and mix of
+  them, one buffer more or fewer at most, that brings it nearest at both
+  corners as shares of the budgets. What a mix gives is measured on the
+  tree, per buffer and for the buffer next to the gate, whose slew also
+  sets the gate's own delay. The FF target is the median of what each
+  branch would give at FF with its SS mean on target.
 
 Holding early branches back costs insertion delay, which we accept,
 because the skew costs every path between branches in full and the
