@@ -56,6 +56,16 @@ at most 36.1 ps at TT against 60, and a spread of 43.9 ps at SS between
 the mean clock arrival at the port registers and the latest of them,
 against 45.45 (``res_data[52]``).
 
+On the final drop's ECO database (``make eco REVISION=satd8`` on the
+checkout of 570b4a6), the same check measures a mean insertion delay of
+483.8 ps at SS and 247.3 ps at FF, and branch means 36.3 ps and 24.2 ps
+apart (196 branches), over the plan's 30 and 20 ps. Sign-off finds a
+clock pin slew of at most 43.8 ps at TT, and a port skew of 75.7 ps at
+SS (``res_data[41]``), over the 45.45 ps limit, because the ECO stage
+delayed the clocks of port registers for setup. Until that is fixed, a
+parent that times the drop's ports must take the port registers' own
+arrivals from its timing models, not the mean.
+
 The chip's clock must reach ``clk`` with the driver and within the input
 budget below. Port registers are timed against the mean arrival at the
 registers, so a parent that balances to the block takes the mean above,
@@ -183,7 +193,11 @@ takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
 3,540. The final drop also writes its 8x8 block store through five clock
 gates of its own, whose test enable is ``scan_en`` like every other
 gate's. The final drop's views go to ``build/satd8/views``. They were
-not written, because its routed database was not built.
+written by ``make views`` from its ECO database, as part of ``make
+signoff_checks REVISION=satd8`` on the checkout of 570b4a6, which gives
+SIGNOFF FAIL on hold (one endpoint 0.1 ps short at FF) and port skew,
+so they describe a database that is not signed off. Its timing models
+have not been compared with the base's.
 
 Power
 -----
@@ -274,6 +288,11 @@ drop at u_nbr.g_ram[2]    old      21.6 um  43.2 um
 VDD (mV)                  4.64     9.18     15.52
 VSS (mV)                  4.32     9.75     17.10
 ========================  =======  =======  =======
+
+The final drop, with the same grid, feed and macros, gives the same
+worst drop, 1.58% and 9.97 mV at the top-line macros (its ``signoff run
+--record`` on the ECO database of 570b4a6, 117.8 mW), since the worst
+point is set by the macros' power and not by the logic.
 
 Note that the sign-off adds the stated macro power (3 mW per 256x32 and
 6 mW per 256x128) to the 3.1 mW that the fakeram Liberty already gives

@@ -6,8 +6,12 @@ clean checkout, gives the README's figures for both revisions. No such
 run has been made yet, so release 1.0 is not cut. The base half of
 ``make signoff`` ran in one piece from an empty build/ on the checkout
 of 1728d0a (5 h 41 min at 8 threads, 41.6 GB peak), and the README's base
-figures come from it. The final drop has been taken to global route
-only.
+figures come from it. The final drop was routed and taken through the
+ECO stage, sign-off and the own checks by ``make eco`` and ``make
+signoff_checks`` with ``REVISION=satd8`` on the checkout of 570b4a6,
+and the README's final-drop figures come from that run. Since then the
+tree step has changed for both revisions, and neither has been routed
+with it.
 
 Verdicts
 --------
@@ -22,14 +26,12 @@ configuration                         run                          verdict
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF FAIL: 28 checks passed, rtl
 (base)                                on the same database,        failed, since the release bars take
                                       checkout of edd22eb          no pending row
-``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF FAIL: lock, design, bench
-(final drop)                          on the checkout of fca202f   (15 of 15), coverage (99.7%, 99.5%)
-                                                                   and mutants (30 of 30, 18 of 20)
-                                                                   passed; every layout check fails,
-                                                                   because the final drop has no routed
-                                                                   database, and the record check fails,
-                                                                   because runs/signoff.csv has no row
-                                                                   for the final drop
+``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed, slack
+(final drop)                          ``make signoff_checks``,     (hold -0.1 ps at FF on one endpoint)
+                                      checkout of 570b4a6 with     and clocks (port skew 75.7 ps against
+                                      the drop's grid feed         45.45) failed
+``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF FAIL: 28 checks passed, slack
+(final drop)                          on the same database         and clocks failed as above
 ====================================  ===========================  =====================================
 
 ``signoff run --release`` cannot pass while signoff/pending holds a row,
@@ -44,11 +46,15 @@ Pending
   Tried again with signoff 1.6d, with the same result.
 - Base tree database: 20.8 ps between gate branch means at FF against
   20 (own clock tree check). The routed database passes with 18.0 ps.
-- Final drop: utilization 51.8% placed against 48.6 +-2 with the store
-  clock gates.
+- Final drop, hold: one endpoint 0.1 ps short at FF in both modes, on
+  the ECO database.
+- Final drop, port skew: 75.7 ps at SS against 45.45, from useful skew
+  on port registers in the ECO stage.
+- Final drop, gate branch spread on the routed database: 36.3 ps at SS
+  and 24.2 ps at FF against 30 and 20.
+- Final drop: utilization 57.2% against 52 +-2 and 131,206 placed cells
+  against 119,000 +-10%, on the ECO database.
 - Final drop clock tree: mean insertion 517.3 ps at SS and 264.4 ps at
-  FF against 500 and 260.
-- Final drop: global route at -22.2 ps (TNS -0.125 ns, hold +4.6 ps at
-  FF) with its own routing settings (a14982b). Its detailed route, ECO stage,
-  views and layout sign-off are not done.
+  FF against 500 and 260 on the tree database of 570b4a6's tree step;
+  the checkout's tree step gives 475.9 and 245.8 ps, not yet routed.
 - ``make signoff`` has not run in one piece for both revisions.

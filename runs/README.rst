@@ -49,6 +49,12 @@ eco      1728d0a    ECO, one piece   +9.5       0           +2.3   0         0  
 satd8    1728d0a    clock tree       --         --          --     --        --   14 builder delays out
 satd8    1728d0a    global route     -112.0     -16.8       --     0         --   from that tree (experiment)
 satd8    a14982b    global route     -22.2      -0.125      +4.6   0         --   drop's routing settings
+satd8    570b4a6    routed           -23.3      -0.240      --     0         0    flow report, 135,060 cells
+eco      570b4a6    ECO on satd8     +4.0       0           -0.1   0         0    131,206 cells, 540 skew buffers
+base     570b4a6    clock tree       --         --          --     --        --   first fine balance (exp.)
+base     570b4a6    global route     -13.8      -0.047      +4.6   0         --   from that tree (experiment)
+base     19be716    clock tree       --         --          --     --        --   460.5/233.4, 19.0/15.1 ps
+satd8    19be716    clock tree       --         --          --     --        --   475.9/245.8, 26.8/19.5 ps
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -114,8 +120,18 @@ budgets (499.8 and 255.8 ps, 27.6 and 17.3 ps) and the base's misses
 the SS spread by 0.2 ps (run record "Base sign-off with the tree fixes,
 and the final drop's global route").
 
-``signoff.csv`` holds the figures of the last whole sign-off run and is
-written by ``signoff run --record``.
+The satd8 routed row of 570b4a6 is the flow's final report of the
+drop's detailed route from its global route of a14982b; the eco row
+below it is sign-off's slack check on the drop's ECO database (run
+record "The final drop routed, its ECO stage and sign-off"). The
+570b4a6 base rows and the 19be716 rows come from build folders of
+their own on the placed databases of 1728d0a (base) and a14982b
+(drop), with the tree step named; the global route row is the flow's
+own report after that stage (run record "Tree balance at both corners,
+and the builder's delays").
+
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+configuration and is written by ``signoff run --record``.
 
 Records:
 
@@ -147,3 +163,8 @@ Records:
 - ``r16_rebuild.rst``: the base rebuilt and signed off in one piece
   from an empty build/, the builder-delay step without its bound, and
   the final drop's global route on the upper layers
+- ``r17_satd8_routed.rst``: the final drop's detailed route, ECO stage,
+  sign-off and own checks
+- ``r18_tree_corners.rst``: the tree balance at both corners with three
+  threshold voltages, and the builder's delays taken out under a
+  measured bound

@@ -64,18 +64,18 @@ three, padded with four delay buffers above.
 
 We tried on that database, with the tree alone (about 3 minutes each):
 
-=================================================  =============  =============
-tree                                               SS branches    FF branches
-=================================================  =============  =============
-stock (40738a8)                                    477 to 556     245 to 288
-``-balance_levels``                                477 to 556     245 to 288
-``-no_insertion_delay``                            329 to 578     174 to 303
-gates cloned at 64 registers                       437 to 524     227 to 267
-gates cloned at 160 registers                      398 to 477     202 to 243
-cloned at 160, macro clusters of 10 within 40 um   386 to 504     190 to 257
+=================================================  ===================  =============
+tree                                               SS branches          FF branches
+=================================================  ===================  =============
+stock (40738a8)                                    477 to 556           245 to 288
+``-balance_levels``                                477 to 556           245 to 288
+``-no_insertion_delay``                            329 to 578           174 to 303
+gates cloned at 64 registers                       437 to 524           227 to 267
+gates cloned at 160 registers                      398 to 477           202 to 243
+cloned at 160, macro clusters of 10 within 40 um   386 to 504           190 to 257
 cloned at 160, macro clusters of 1                 crashed (signal 11)
-cloned at 160, early branches held back            465 to 491     233 to 251
-=================================================  =============  =============
+cloned at 160, early branches held back            465 to 491           233 to 251
+=================================================  ===================  =============
 
 Cloning made every gate's own tree one or two levels deep (98 to 130 ps
 at SS), but the tree above the gates still spread their clock inputs
@@ -109,7 +109,6 @@ tree hold buffers            4,920       2,734         hold +5.0 ps
 global route WNS / TNS       -100.5 ps   -36.7 ps      11 endpoints
                              -2.31 ns    -0.34 ns
 global route hold            +2.7 ps     +1.2 ps       overflow 0 in both
-===========================  ==========  ============  ===========================
 routed, sign-off SS setup    -71.4 ps    -18.9 ps      11 endpoints against 34
                              -0.404 ns   -0.069 ns
 routed, sign-off FF hold     -2.95 ps    -2.7 ps       6 endpoints; -3.1 ps at SS
