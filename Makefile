@@ -200,8 +200,18 @@ views:
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "views written to $(VIEWS_FOLDER)"
 
 # OWN CHECKS
+# The final drop's copy holds the drop's vectors under the base's case names, for the bench. The
+# model's tests replay the base's cases with the base's model and the drop's from tests/cases/satd8,
+# so the patched model runs them beside the repository's own cases.
+SATD8_MODEL_CHECK = build/satd8/model_check
 model: $(if $(SATD8),satd8_src)
-	python3 $(SOURCE_ROOT)/model/test_model.py
+ifeq ($(SATD8),)
+	python3 model/test_model.py
+else
+	rm -rf $(SATD8_MODEL_CHECK) && mkdir -p $(SATD8_MODEL_CHECK)/tests
+	cp -r $(SATD8_SRC)/model $(SATD8_MODEL_CHECK)/ && cp -r tests/cases $(SATD8_MODEL_CHECK)/tests/
+	python3 $(SATD8_MODEL_CHECK)/model/test_model.py
+endif
 
 xprop: $(if $(SATD8),satd8_src)
 	$(if $(SATD8),ROOT=$(CURDIR)/$(SATD8_SRC) OUT=$(CURDIR)/build/satd8/xprop) scripts/xprop/run.sh

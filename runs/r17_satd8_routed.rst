@@ -141,8 +141,10 @@ Two own checks failed that had not run on the drop before:
   this test replays those cases with the base's model. The test of the
   drop's cases with the drop's model, ``test_small_satd8_cases_replay``,
   passes. The fault is in how the copy lays out the cases for this test,
-  not in the model; it stays a listed miss until the copy keeps the
-  base's cases for it.
+  not in the model. ``make model REVISION=satd8`` now copies the patched
+  model beside the repository's own tests/cases, where the base's cases
+  keep their names and the drop's lie in tests/cases/satd8, and passes
+  47 of 47 tests; the base's ``make model`` is unchanged (36 of 36).
 
 Causes and next steps
 ---------------------
