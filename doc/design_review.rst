@@ -241,4 +241,7 @@ has not run yet. Bench results are from the sign-off run of commit
      - None in the RTL. The branch balance of the flow and of the ECO
        stage covers the new branches.
      - the satd8 flow and sign-off
-     - open: not routed
+     - open: on the drop's ECO database of 570b4a6, setup met (+4.0 ps
+       at SS) and one hold miss at FF of 0.1 ps, from a store register
+       of gate 0 (``store_a0[0][55]``) to ``pair_upper[3][10]`` on the
+       ungated tree
