@@ -710,6 +710,27 @@ branches.
 routed database, at one corner per session, and fails above the budget.
 ``make clock_tree`` runs it on the tree and the routed database.
 
+The routed clock wires move the branch means again: on the final drop
+of 570b4a6 they spread over 55.1 ps at SS on sign-off's parasitics,
+where the tree database had 29.4 ps (run record "The final drop routed,
+its ECO stage and sign-off"). The ECO stage (``flow/eco.tcl``)
+therefore balances the branches once more on sign-off's parasitics,
+before its timing repairs:
+
+- Each branch may take a chain of up to three delay buffers of the same
+  footprint in SLVT, LVT and RVT at its gate's clock input, whose delays
+  it measures on the earliest branch. For a pair of targets, one a
+  corner, each branch takes the chain that brings its means nearest both
+  as shares of the budgets above, and the stage takes the pair of targets
+  that leaves the smallest spread. Below 0.7 of each budget it takes the
+  fewest buffers instead, and it takes no pair that would raise the mean
+  insertion delay to within 5 ps of its budget at SS or 3 ps at FF.
+- The useful skew that follows delays the clocks of single registers
+  that miss setup. Sign-off holds every register on a port path within
+  5% of the period (45.45 ps) of their mean clock arrival, so a port
+  register is delayed only while its arrival stays 5 ps inside that
+  bound at SS, where every run so far had the larger figure.
+
 Reset tree
 ~~~~~~~~~~
 

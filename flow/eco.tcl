@@ -54,6 +54,10 @@ proc report_figures {label} {
     }
     append line " slew/$corner [slew_violations $corner],"
   }
+  if {[info exists ::port_clock_pins]} {
+    lassign [port_skew] slow_skew slow_mean fast_skew fast_mean
+    append line [format " port skew %.1f / %.1f ps," $slow_skew $fast_skew]
+  }
   append line " setup endpoints [sta::endpoint_violation_count max], hold endpoints [sta::endpoint_violation_count min],"
   append line " cells [cell_count]"
   puts $line
@@ -101,14 +105,25 @@ proc cell_pin {cell name} {
 }
 
 # GATE BRANCH BALANCE
-# The flow balances the mean clock arrival of the gate branches on placement estimates, and the
-# routed clock wires move them by 5 to 9 ps (run record "Setup closure"). On sign-off's parasitics,
-# the branches that arrive earliest get one delay buffer each at their gate's clock input (at the
-# root buffer for the ungated registers). The stage picks the cut, from the arrivals and the
-# measured delay of one buffer, that gives the smallest spread against the plan's budgets (30 ps
-# at SS, 20 ps at FF), and inserts nothing unless that lowers the larger of the two shares.
-set balance_master BUFx2_ASAP7_75t_L
+# The tree step balances the mean clock arrival of the gate branches on placement estimates, and
+# the routed clock wires move them: on the final drop of 570b4a6 they came out 55.1 and 35.3 ps
+# apart at SS and FF on sign-off's parasitics, and one whole buffer on each early branch left 36.3
+# and 24.2 ps (run record "The final drop routed, its ECO stage and sign-off"). Each branch may now
+# take a chain of up to three delay buffers at its gate's clock input (at the root buffer for the
+# ungated registers), of the tree step's delay buffer in its three threshold voltages, whose delays
+# are measured one by one on the earliest branch. For a pair of targets, one a corner, every branch
+# takes the chain whose summed delays bring its means nearest both, as shares of the plan's budgets
+# (30 ps at SS, 20 ps at FF). The stage takes the pair of targets whose chains leave the smallest
+# spread, as the larger of the two shares; below 0.7 of each budget a tighter spread is not worth
+# more buffers, and it takes the fewest. Nothing is inserted unless that lowers the larger share by
+# a twentieth. A second round, from the measured means, adds one buffer to a branch or takes its
+# last one out, where that brings the branch nearer its targets by a twentieth.
 set balance_buffers 0
+set balance_names 0
+set balance_flavors {}
+foreach suffix {SL L R} {
+  lappend balance_flavors [regsub {_[A-Z]+$} $::env(CLOCK_BALANCE_BUFFER) _$suffix]
+}
 
 proc branch_root {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -122,85 +137,56 @@ proc branch_root {inst} {
   return [list clkbuf_regs_0_clk A]
 }
 
+# The clock pins of each branch's registers. No register is added or taken out before the balance
+# ends.
+set branch_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend branch_pins [branch_root $inst] [cell_pin [sta::find_instance [$inst getName]] CLK]
+}
+
+proc mean_pair {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
 proc branch_means {} {
-  set branches [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock_pin [cell_pin [sta::find_instance [$inst getName]] CLK]
-    dict lappend branches [branch_root $inst] \
-      [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
-  }
   set means {}
-  dict for {root arrivals} $branches {
-    set slow 0.0
-    set fast 0.0
-    foreach pair $arrivals {
-      set slow [expr {$slow + [lindex $pair 0]}]
-      set fast [expr {$fast + [lindex $pair 1]}]
-    }
-    lappend means [list $root [expr {$slow / [llength $arrivals]}] [expr {$fast / [llength $arrivals]}]]
-  }
+  dict for {root pins} $::branch_pins { lappend means [list $root {*}[mean_pair $pins] [llength $pins]] }
   return [lsort -real -index 1 $means]
 }
 
-proc spread {means {count 0} {slow_step 0} {fast_step 0}} {
-  set slow {}
-  set fast {}
-  set k 0
-  foreach branch $means {
-    lassign $branch root mean_slow mean_fast
-    if {$k < $count} {
-      set mean_slow [expr {$mean_slow + $slow_step}]
-      set mean_fast [expr {$mean_fast + $fast_step}]
-    }
-    lappend slow $mean_slow
-    lappend fast $mean_fast
-    incr k
-  }
-  set slow [lsort -real $slow]
-  set fast [lsort -real $fast]
+proc spread_of {means} {
+  set slow [lsort -real [lmap branch $means { lindex $branch 1 }]]
+  set fast [lsort -real [lmap branch $means { lindex $branch 2 }]]
   return [list [expr {[lindex $slow end] - [lindex $slow 0]}] [expr {[lindex $fast end] - [lindex $fast 0]}]]
 }
 
 proc share {pair} { return [expr {max([lindex $pair 0] / 30.0, [lindex $pair 1] / 20.0)}] }
 
-set means [branch_means]
-lassign [spread $means] slow_spread fast_spread
-utl::info FLW 971 [format "%d gate branches, spread of their means %.1f ps at SS and %.1f ps at FF" \
-  [llength $means] $slow_spread $fast_spread]
-
-# One buffer on the earliest branch gives its delay at both corners.
-proc insert_balance {root} {
-  global balance_master balance_buffers
+# Puts a delay buffer of the given master in front of a branch's root pin and returns its name.
+proc insert_balance {root master} {
   lassign $root name pin_name
   set pin [cell_pin [sta::find_instance $name] $pin_name]
-  incr balance_buffers
-  insert_buffer -buffer_cell $balance_master -load_pins [list $pin] \
-    -buffer_name eco_balance_$balance_buffers -net_name eco_balance_net_$balance_buffers
-  [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+  incr ::balance_buffers
+  incr ::balance_names
+  set buffer eco_balance_$::balance_names
+  insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $buffer \
+    -net_name eco_balance_net_$::balance_names
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  $net setSigType CLOCK
+  # The new buffer is found from the pin, since insert_buffer may add to the names it is given.
+  return [[[$net getFirstOutput] getInst] getName]
 }
-set first [lindex $means 0 0]
-insert_balance $first
-set after [branch_means]
-foreach branch $after {
-  if {[lindex $branch 0] eq $first} {
-    set slow_step [expr {[lindex $branch 1] - [lindex $means 0 1]}]
-    set fast_step [expr {[lindex $branch 2] - [lindex $means 0 2]}]
-  }
-}
-utl::info FLW 972 [format "one balance buffer delays a branch by %.1f ps at SS and %.1f ps at FF" $slow_step $fast_step]
 
-set best_count 1
-set best_share [share [spread $means 1 $slow_step $fast_step]]
-for {set count 2} {$count < [llength $means]} {incr count} {
-  set value [share [spread $means $count $slow_step $fast_step]]
-  if {$value < $best_share} { set best_share $value; set best_count $count }
-}
-if {$best_share < [share [list $slow_spread $fast_spread]]} {
-  foreach branch [lrange $means 1 [expr {$best_count - 1}]] { insert_balance [lindex $branch 0] }
-} else {
-  # The trial buffer is taken out again.
-  set buffer [[ord::get_db_block] findInst eco_balance_1]
+# Takes a buffer out and joins its loads to its input net.
+proc remove_buffer {name} {
+  set buffer [[ord::get_db_block] findInst $name]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   set loads {}
@@ -208,12 +194,203 @@ if {$best_share < [share [list $slow_spread $fast_spread]]} {
   odb::dbInst_destroy $buffer
   foreach iterm $loads { $iterm connect $input }
   odb::dbNet_destroy $output
-  set balance_buffers 0
 }
-lassign [spread [branch_means]] slow_spread fast_spread
+
+proc remove_balance {name} {
+  remove_buffer $name
+  incr ::balance_buffers -1
+}
+
+set means [branch_means]
+lassign [spread_of $means] slow_spread fast_spread
+utl::info FLW 971 [format "%d gate branches, spread of their means %.1f ps at SS and %.1f ps at FF" \
+  [llength $means] $slow_spread $fast_spread]
+
+# The delay of one buffer of each master, on the earliest branch.
+set first [lindex $means 0 0]
+set first_pins [dict get $branch_pins $first]
+lassign [mean_pair $first_pins] slow_before fast_before
+set flavor_delays {}
+foreach master $balance_flavors {
+  set buffer [insert_balance $first $master]
+  lassign [mean_pair $first_pins] slow_after fast_after
+  lappend flavor_delays [list [expr {$slow_after - $slow_before}] [expr {$fast_after - $fast_before}]]
+  remove_balance $buffer
+  utl::info FLW 972 [format "one %s delays a branch by %.1f ps at SS and %.1f ps at FF" $master \
+    [expr {$slow_after - $slow_before}] [expr {$fast_after - $fast_before}]]
+}
+
+# Chains of up to three buffers: how many of each master, and their summed delays.
+set chains {}
+for {set a 0} {$a <= 3} {incr a} {
+  for {set b 0} {$a + $b <= 3} {incr b} {
+    for {set c 0} {$a + $b + $c <= 3} {incr c} {
+      set slow 0.0
+      set fast 0.0
+      foreach count [list $a $b $c] delay $flavor_delays {
+        set slow [expr {$slow + $count * [lindex $delay 0]}]
+        set fast [expr {$fast + $count * [lindex $delay 1]}]
+      }
+      lappend chains [list [list $a $b $c] $slow $fast [expr {$a + $b + $c}]]
+    }
+  }
+}
+
+# How far a branch lies from the targets, as the larger share of the budgets; each buffer counts
+# a hundredth, so that of two chains that fit about as well the shorter is taken.
+proc distance {slow fast target_slow target_fast count} {
+  return [expr {max(abs($slow - $target_slow) / 30.0, abs($fast - $target_fast) / 20.0) + 0.01 * $count}]
+}
+
+# Each branch's nearest chain for a pair of targets, with the spread, the buffer count and the mean
+# insertion delay over all registers at both corners that result.
+proc fit_chains {means target_slow target_fast} {
+  set picks {}
+  set slows {}
+  set fasts {}
+  set total 0
+  set sum_slow 0.0
+  set sum_fast 0.0
+  set registers 0
+  foreach branch $means {
+    lassign $branch root slow fast count
+    set best ""
+    set best_distance 1e9
+    foreach chain $::chains {
+      lassign $chain counts chain_slow chain_fast buffers
+      set value [distance [expr {$slow + $chain_slow}] [expr {$fast + $chain_fast}] $target_slow $target_fast $buffers]
+      if {$value < $best_distance} { set best_distance $value; set best $chain }
+    }
+    lappend picks [lindex $best 0]
+    lappend slows [expr {$slow + [lindex $best 1]}]
+    lappend fasts [expr {$fast + [lindex $best 2]}]
+    incr total [lindex $best 3]
+    set sum_slow [expr {$sum_slow + $count * ($slow + [lindex $best 1])}]
+    set sum_fast [expr {$sum_fast + $count * ($fast + [lindex $best 2])}]
+    incr registers $count
+  }
+  set slows [lsort -real $slows]
+  set fasts [lsort -real $fasts]
+  return [list $picks [list [expr {[lindex $slows end] - [lindex $slows 0]}] \
+    [expr {[lindex $fasts end] - [lindex $fasts 0]}]] $total \
+    [list [expr {$sum_slow / $registers}] [expr {$sum_fast / $registers}]]]
+}
+
+# Targets from 30 ps before to 5 ps after the latest branch at each corner, in steps of 1 ps. The
+# buffers raise the mean insertion delay, which the plan holds to 500 ps at SS and 260 ps at FF
+# (plan, Clock tree budget): a pair of targets whose chains would put it within 5 and 3 ps of those
+# budgets, or raise it where it lies there already, is not taken.
+set latest_slow [lindex [lsort -real [lmap branch $means { lindex $branch 1 }]] end]
+set latest_fast [lindex [lsort -real [lmap branch $means { lindex $branch 2 }]] end]
+lassign [fit_chains $means -1e9 -1e9] picks spreads total insertion
+set insertion_cap [list [expr {max(495.0, [lindex $insertion 0])}] [expr {max(257.0, [lindex $insertion 1])}]]
+utl::info FLW 974 [format "mean insertion delay %.1f ps at SS and %.1f ps at FF, held to %.1f and %.1f ps" \
+  {*}$insertion {*}$insertion_cap]
+set best_value [expr {[share [list $slow_spread $fast_spread]] - 0.05}]
+set best_fit ""
+for {set ds -30} {$ds <= 5} {incr ds} {
+  for {set df -30} {$df <= 5} {incr df} {
+    set target_slow [expr {$latest_slow + $ds}]
+    set target_fast [expr {$latest_fast + $df}]
+    lassign [fit_chains $means $target_slow $target_fast] picks spreads total insertion
+    if {[lindex $insertion 0] > [lindex $insertion_cap 0] || [lindex $insertion 1] > [lindex $insertion_cap 1]} continue
+    set value [expr {max([share $spreads], 0.7) + 0.001 * $total}]
+    if {$value < $best_value} {
+      set best_value $value
+      set best_fit [list $picks $target_slow $target_fast $spreads $total $insertion]
+    }
+  }
+}
+
+set balance_chains [dict create]
+if {$best_fit eq ""} {
+  utl::info FLW 980 "no chain of balance buffers lowers the spread by a twentieth of a budget"
+} else {
+  lassign $best_fit picks target_slow target_fast spreads total insertion
+  utl::info FLW 975 [format "targets %.1f ps at SS and %.1f ps at FF: %d buffers, spread %.1f and %.1f ps, insertion %.1f and %.1f ps by the sum of delays" \
+    $target_slow $target_fast $total {*}$spreads {*}$insertion]
+  foreach branch $means counts $picks {
+    set root [lindex $branch 0]
+    foreach count $counts master $balance_flavors {
+      for {set k 0} {$k < $count} {incr k} {
+        dict lappend balance_chains $root [list [insert_balance $root $master] $master]
+      }
+    }
+  }
+  # Second round, from the measured means: one buffer more, or the last one out.
+  set changes 0
+  foreach branch [branch_means] {
+    lassign $branch root slow fast
+    set chain [expr {[dict exists $balance_chains $root] ? [dict get $balance_chains $root] : {}}]
+    set now [distance $slow $fast $target_slow $target_fast 0]
+    set best_move ""
+    set best_move_value [expr {$now - 0.05}]
+    foreach master $balance_flavors delay $flavor_delays {
+      set value [distance [expr {$slow + [lindex $delay 0]}] [expr {$fast + [lindex $delay 1]}] \
+        $target_slow $target_fast 0]
+      if {$value < $best_move_value} { set best_move_value $value; set best_move [list add $master] }
+    }
+    if {[llength $chain]} {
+      lassign [lindex $chain end] last master
+      set delay [lindex $flavor_delays [lsearch $balance_flavors $master]]
+      set value [distance [expr {$slow - [lindex $delay 0]}] [expr {$fast - [lindex $delay 1]}] \
+        $target_slow $target_fast 0]
+      if {$value < $best_move_value} { set best_move_value $value; set best_move [list remove $last] }
+    }
+    if {$best_move eq ""} continue
+    incr changes
+    lassign $best_move move item
+    if {$move eq "add"} {
+      dict lappend balance_chains $root [list [insert_balance $root $item] $item]
+    } else {
+      remove_balance $item
+      dict set balance_chains $root [lrange $chain 0 end-1]
+    }
+  }
+  utl::info FLW 976 "second round: $changes branches changed"
+}
+lassign [spread_of [branch_means]] slow_spread fast_spread
 utl::info FLW 973 [format "%d balance buffers, spread %.1f ps at SS and %.1f ps at FF (estimate)" \
   $balance_buffers $slow_spread $fast_spread]
 report_figures "branches balanced ($balance_buffers buffers, estimate)"
+
+# PORT REGISTERS
+# Sign-off holds the clock arrival of every register on a port path within 5% of the period of
+# their mean, at every corner. These are the registers whose data input an input port reaches
+# through logic alone, and those that reach an output port so; the scan enable is left out, since
+# functional mode holds it low, and the scan inputs count, as they do in sign-off's count. On the
+# final drop of 570b4a6 the useful skew below, with no bound of its own, put 73 of the 436 past it,
+# 75.7 ps against 45.45 at SS. It now keeps each of them 5 ps inside the bound. At SS the stage
+# reads the late arrival, as sign-off does; at FF it reads the early one, which on that database
+# gave 50.2 ps where sign-off gave 61.7, so the bound is held at SS, where every run so far had the
+# larger figure, and the FF figure is only a second guard.
+set port_bound [expr {0.05 * [get_property [get_clocks clk] period] - 5.0}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} { lappend data_inputs $port }
+}
+set port_cells [dict create]
+foreach pin [concat [sta::get_fanout -from $data_inputs -endpoints_only -flat] \
+  [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_cells [get_full_name $cell] $cell }
+}
+set port_clock_pins [lmap cell [dict values $port_cells] { cell_pin $cell CLK }]
+
+# How far the latest port register's clock lies after their mean, at SS and at FF.
+proc port_skew {} {
+  set figures {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrivals [lmap pin $::port_clock_pins { get_property $pin $property }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend figures [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean
+  }
+  return $figures
+}
+lassign [port_skew] slow_skew slow_mean fast_skew fast_mean
+utl::info FLW 977 [format "%d port registers, their latest clock %.1f ps after the mean at SS and %.1f ps at FF (bound %.2f ps)" \
+  [llength $port_clock_pins] $slow_skew $fast_skew $port_bound]
 
 # USEFUL SKEW
 # A register that misses setup because its clock arrives early gets a delay buffer in front of its
@@ -222,11 +399,15 @@ report_figures "branches balanced ($balance_buffers buffers, estimate)"
 # still misses gets another while there is room. The paths into the scan input are left to the
 # hold repair, since a scan hop is never critical for setup.
 # The whole reroute moves the slack of a path by up to 18 ps on the base (run record "ECO
-# closure"), so the repairs aim 20 ps above zero.
+# closure"), so the repairs aim 20 ps above zero. Hold is repaired to 8 ps: at 6 ps, the stage's
+# own extraction after the reroute gave 2.25 ps on the base and 2.22 ps on the final drop, and
+# sign-off's gave 2.3 ps and -0.1 ps (run records "Base sign-off with the tree fixes" and "The final
+# drop routed, its ECO stage and sign-off").
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 set skew_master BUFx2_ASAP7_75t_L
 set skew_buffers 0
+set skew_removed 0
 set skew_step 25.0
 
 proc pin_slack {pin side} {
@@ -238,7 +419,7 @@ proc pin_slack {pin side} {
 proc arrival {pin} { return [get_property $pin arrival_max_rise] }
 
 proc useful_skew {} {
-  global setup_margin hold_margin skew_master skew_buffers skew_step
+  global setup_margin hold_margin skew_master skew_buffers skew_removed skew_step
   set changed 0
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $setup_margin]
@@ -259,14 +440,38 @@ proc useful_skew {} {
         $inst_name $need $launch_room $hold_room]
       continue
     }
-    incr skew_buffers
     set clock_pin [cell_pin $cell CLK]
+    set port_register [dict exists $::port_cells $inst_name]
+    if {$port_register} {
+      lassign [port_skew] slow_skew slow_mean
+      set room [expr {$::port_bound - ([arrival $clock_pin] - $slow_mean)}]
+      if {$room < $skew_step} {
+        utl::info FLW 978 [format "no room to delay the clock of port register %s: needs %.1f ps, %.1f ps inside the port bound" \
+          $inst_name $need $room]
+        continue
+      }
+    }
+    incr skew_buffers
     set before [arrival $clock_pin]
     insert_buffer -buffer_cell $skew_master -load_pins [list $clock_pin] \
       -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
     # insert_buffer appends a number to the net name, so the net is found from the pin.
-    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    $net setSigType CLOCK
+    set buffer [[[$net getFirstOutput] getInst] getName]
     set delay [expr {([arrival $clock_pin] - $before)}]
+    if {$port_register} {
+      lassign [port_skew] slow_skew slow_mean fast_skew fast_mean
+      set slow_offset [expr {[get_property $clock_pin arrival_max_rise] - $slow_mean}]
+      set fast_offset [expr {[get_property $clock_pin arrival_min_rise] - $fast_mean}]
+      if {max($slow_offset, $fast_offset) > $::port_bound} {
+        remove_buffer $buffer
+        incr skew_removed
+        utl::info FLW 979 [format "%s taken out again: port register %s would lie %.1f ps at SS and %.1f ps at FF after the mean" \
+          $buffer $inst_name $slow_offset $fast_offset]
+        continue
+      }
+    }
     utl::info FLW 966 [format "eco_skew_%d delays the clock of %s by %.1f ps (needed %.1f ps, launch room %.1f ps, hold room %.1f ps)" \
       $skew_buffers $inst_name $delay $need $launch_room $hold_room]
     incr changed
@@ -277,7 +482,7 @@ proc useful_skew {} {
 for {set round 0} {$round < 3} {incr round} {
   if {![useful_skew]} break
 }
-report_figures "useful skew ($skew_buffers buffers, estimate)"
+report_figures "useful skew ([expr {$skew_buffers - $skew_removed}] buffers, estimate)"
 
 # SLEW, CAPACITANCE, FANOUT
 # Pins that the repair left below 90% of the limit came out up to 5% over it after the reroute.
