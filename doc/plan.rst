@@ -730,6 +730,9 @@ before its timing repairs:
   5% of the period (45.45 ps) of their mean clock arrival, so a port
   register is delayed only while its arrival stays 5 ps inside that
   bound at SS, where every run so far had the larger figure.
+- The port budgets count from the register whose clock arrives nearest
+  the mean, picked when the constraints are read, so the stage reads
+  them again after these steps and before its timing repairs.
 
 Reset tree
 ~~~~~~~~~~

@@ -484,6 +484,18 @@ for {set round 0} {$round < 3} {incr round} {
 }
 report_figures "useful skew ([expr {$skew_buffers - $skew_removed}] buffers, estimate)"
 
+# CONSTRAINTS AGAIN
+# The port budgets count from a register whose clock arrives at the mean, picked when the
+# constraints are read. The balance and the useful skew move the arrivals, so the constraints are
+# read again before the repairs, as sign-off reads them on the finished database. The stage of
+# c20ed10 did not: on the base, sign-off then found six paths from scan inputs 2.6 ps short of hold
+# at FF, counted from a reference register behind a new balance buffer, where the stage's own
+# extraction had shown all hold met (run record "ECO bounds for port registers, branch chains, and
+# the base rebuilt with the tree of 19be716").
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_figures "constraints read again (estimate)"
+
 # SLEW, CAPACITANCE, FANOUT
 # Pins that the repair left below 90% of the limit came out up to 5% over it after the reroute.
 repair_design -slew_margin 20 -cap_margin 20
@@ -598,5 +610,7 @@ file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/7_eco.spef
 }
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_figures "after (extracted)"
 utl::info FLW 964 "ECO stage took [expr {[clock seconds] - $started}] s"
