@@ -37,24 +37,27 @@ Clock tree
 The tree is built for the block's own clock pin. Gates of more than 160
 registers are cloned by location, and early gate branches are held back
 by delay buffers at their gate's clock input (the plan, Clock tree
-budget). The ECO stage delays the clocks of registers that capture
-early by one or two buffers (about 20 ps each at SS), after it has
-balanced the gate branches again on sign-off's parasitics. Measured with
-``make clock_tree`` on the ECO database of the base (ECO stage of
-824d76a on the routed base of the checkout's flow, the stage's
-extraction):
+budget). The ECO stage balances the gate branches again on sign-off's
+parasitics, with chains of up to three delay buffers, and then delays
+the clocks of registers that capture early by one or two buffers (about
+20 ps each at SS), port registers only while they stay 5 ps inside the
+port skew limit. Measured with ``make clock_tree`` on the ECO database
+of the base (flow of 5392572 with the tree step of 19be716, ECO stage of
+c20ed10, the flow's extraction):
 
 ======  ======================  ================================
 corner  mean insertion delay    spread of the branch means
 ======  ======================  ================================
-SS      459.0 ps                27.2 ps (167 branches)
-FF      235.5 ps                18.0 ps
+SS      453.1 ps                20.4 ps (167 branches)
+FF      232.3 ps                13.6 ps
 ======  ======================  ================================
 
 Sign-off's clocks check on the same database finds a clock pin slew of
-at most 36.1 ps at TT against 60, and a spread of 43.9 ps at SS between
+at most 37.2 ps at TT against 60, and a spread of 36.0 ps at SS between
 the mean clock arrival at the port registers and the latest of them,
-against 45.45 (``res_data[52]``).
+against 45.45 (``u_nbr.in_data[21]``; 35.0 ps at TT and 34.8 ps at FF).
+The mean arrival at the port registers is 419.0 ps at SS, 311.6 ps at
+TT and 251.8 ps at FF.
 
 On the final drop's ECO database (``make eco REVISION=satd8`` on the
 checkout of 570b4a6), the same check measures a mean insertion delay of
@@ -62,9 +65,10 @@ checkout of 570b4a6), the same check measures a mean insertion delay of
 apart (196 branches), over the plan's 30 and 20 ps. Sign-off finds a
 clock pin slew of at most 43.8 ps at TT, and a port skew of 75.7 ps at
 SS (``res_data[41]``), over the 45.45 ps limit, because the ECO stage
-delayed the clocks of port registers for setup. Until that is fixed, a
-parent that times the drop's ports must take the port registers' own
-arrivals from its timing models, not the mean.
+delayed the clocks of port registers for setup. The checkout's ECO
+stage bounds that, but has not been run on the drop to the end. Until
+then, a parent that times the drop's ports must take the port registers'
+own arrivals from its timing models, not the mean.
 
 The chip's clock must reach ``clk`` with the driver and within the input
 budget below. Port registers are timed against the mean arrival at the
@@ -174,10 +178,14 @@ passes through an SRAM, since every port has its own register, but the
 models' clock tree delays include the typical load of the SRAM clock
 pins.
 
-The base's views were written by ``make views`` from the ECO database
-that the checkout builds, as part of ``make signoff_checks`` on the
-checkout of 824d76a. That database gives SIGNOFF OPEN with only the
-``rtl`` check open (``tool:`` row). Outline, pins, macro placement and power grid are
+The base's views were written by ``make views`` from its ECO database,
+as part of ``make signoff_checks REVISION=base`` on the checkout of
+c20ed10 (flow of 5392572, ECO stage of c20ed10). That database gives
+SIGNOFF FAIL on hold at FF (six paths from scan inputs, up to 2.6 ps
+short) with the ``rtl`` check open (``tool:`` row), so the views
+describe a database that is not signed off; the hold miss lies on the
+scan inputs, inside the block, and the checkout's ECO stage reads the
+constraints again to repair it. Outline, pins, macro placement and power grid are
 frozen for both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions

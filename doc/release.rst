@@ -5,13 +5,18 @@ Release 1.0 is defined as the commit whose ``make signoff`` run, from a
 clean checkout, gives the README's figures for both revisions. No such
 run has been made yet, so release 1.0 is not cut. The base half of
 ``make signoff`` ran in one piece from an empty build/ on the checkout
-of 1728d0a (5 h 41 min at 8 threads, 41.6 GB peak), and the README's base
-figures come from it. The final drop was routed and taken through the
+of 1728d0a (5 h 41 min at 8 threads, 41.6 GB peak). The base was then
+rebuilt from its placed database with the tree step of 19be716 (``make
+final`` on 5392572) and taken through the ECO stage, sign-off and the
+own checks by ``make eco`` and ``make signoff_checks`` on the checkout
+of c20ed10, and the README's base figures come from that run. The
+checkout's ECO stage has changed since (it reads the constraints again
+after its clock changes) and has not been run to the end. The final drop was routed and taken through the
 ECO stage, sign-off and the own checks by ``make eco`` and ``make
 signoff_checks`` with ``REVISION=satd8`` on the checkout of 570b4a6,
 and the README's final-drop figures come from that run. Since then the
-tree step has changed for both revisions, and neither has been routed
-with it.
+tree step and the ECO stage have changed, and the drop has been taken
+with them only to global route.
 
 Verdicts
 --------
@@ -19,13 +24,13 @@ Verdicts
 ====================================  ===========================  =====================================
 configuration                         run                          verdict
 ====================================  ===========================  =====================================
-``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF OPEN: 27 checks passed, rtl
-(base)                                the base half of ``make      open (a ``tool:`` row in
-                                      signoff``, checkout of       signoff/pending)
-                                      edd22eb
-``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF FAIL: 28 checks passed, rtl
-(base)                                on the same database,        failed, since the release bars take
-                                      checkout of edd22eb          no pending row
+``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF FAIL: 26 checks passed, slack
+(base)                                ``make signoff_checks``,     failed (hold -2.6 ps at FF on six
+                                      checkout of c20ed10          scan input paths), rtl open (a
+                                                                   ``tool:`` row in signoff/pending)
+``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF FAIL: 27 checks passed, rtl
+(base)                                on the same database,        and slack failed, since the release
+                                      checkout of 095b9d3          bars take no pending row
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed, slack
 (final drop)                          ``make signoff_checks``,     (hold -0.1 ps at FF on one endpoint)
                                       checkout of 570b4a6 with     and clocks (port skew 75.7 ps against
@@ -44,8 +49,11 @@ Pending
   lanes' ``shifted7`` registers and pass it once their scan flip-flops
   are replaced by their plain twins (``make rtl_unscanned``, passed).
   Tried again with signoff 1.6d, with the same result.
-- Base tree database: 20.8 ps between gate branch means at FF against
-  20 (own clock tree check). The routed database passes with 18.0 ps.
+- Base, hold: six paths from scan inputs 2.6 ps short at FF (5.6 ps
+  in all) in both modes, on the ECO database of c20ed10. The ECO stage
+  timed them against a port reference taken before its clock changes;
+  the checkout's stage reads the constraints again, not yet run to the
+  end.
 - Final drop, hold: one endpoint 0.1 ps short at FF in both modes, on
   the ECO database.
 - Final drop, port skew: 75.7 ps at SS against 45.45, from useful skew
@@ -56,5 +64,6 @@ Pending
   against 119,000 +-10%, on the ECO database.
 - Final drop clock tree: mean insertion 517.3 ps at SS and 264.4 ps at
   FF against 500 and 260 on the tree database of 570b4a6's tree step;
-  the checkout's tree step gives 475.9 and 245.8 ps, not yet routed.
+  the checkout's tree step gives 475.9 and 245.8 ps, taken to global
+  route (-10.2 ps) and not yet routed.
 - ``make signoff`` has not run in one piece for both revisions.

@@ -55,6 +55,11 @@ base     570b4a6    clock tree       --         --          --     --        -- 
 base     570b4a6    global route     -13.8      -0.047      +4.6   0         --   from that tree (experiment)
 base     19be716    clock tree       --         --          --     --        --   460.5/233.4, 19.0/15.1 ps
 satd8    19be716    clock tree       --         --          --     --        --   475.9/245.8, 26.8/19.5 ps
+base     5392572    global route     -5.6       -0.015      +4.0   0         --   tree step of 19be716
+base     5392572    routed           -14.1      -0.109      -4.4   0         0    flow report; 78 min, 37.6 GB
+satd8    5392572    global route     -10.2      -0.069      +4.6   0         --   tree step of 19be716
+eco      c20ed10    ECO trial drop   +4.5       --          +8.0   --        --   estimate, no reroute (exp.)
+eco      c20ed10    ECO on 5392572   +10.7      0           -2.6   0         0    110,675 cells, 190 balance buffers
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -64,7 +69,7 @@ final drop, built on the base's floorplan (check_frozen passed); its
 detailed route was stopped on purpose, because it needs the memory of a
 whole route and did not fit beside the base's sign-off in that session. The routed row is
 sign-off's (extracted parasitics, both corners, both modes). Pictures of
-the ECO database (eco row of 824d76a): ``routed.png``, ``routed_congestion.png`` and
+the ECO database (eco row of c20ed10 on 5392572): ``routed.png``, ``routed_congestion.png`` and
 ``routed_ir_drop.png``, reduced from the final report images of the flow
 variant ``base_eco`` with ImageMagick (``convert -resize 900x -colors
 256``, 600 wide for the IR picture).
@@ -130,6 +135,15 @@ their own on the placed databases of 1728d0a (base) and a14982b
 own report after that stage (run record "Tree balance at both corners,
 and the builder's delays").
 
+The 5392572 rows are the flow's own reports after that stage, on the
+checkout of 5392572 (``make final REVISION=base`` and ``make
+global_route REVISION=satd8``, 8 threads). The eco rows of c20ed10 are
+the ECO stage of that commit: the trial on the drop's routed database
+of 570b4a6, stopped before its reroute, gives the stage's own estimate;
+the base row is sign-off's slack check on the base's ECO database (run
+record "ECO bounds for port registers, branch chains, and the base
+rebuilt with the tree of 19be716").
+
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration and is written by ``signoff run --record``.
 
@@ -168,3 +182,6 @@ Records:
 - ``r18_tree_corners.rst``: the tree balance at both corners with three
   threshold voltages, and the builder's delays taken out under a
   measured bound
+- ``r19_eco_bounds.rst``: the ECO stage's bound for port registers,
+  branch chains and hold margin, the base routed and signed off with the
+  tree step of 19be716, and its hold miss at scan inputs
