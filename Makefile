@@ -37,7 +37,7 @@ define stage
 	@$(STAMPS) record $(RESULTS)
 endef
 
-.PHONY: synth units floorplan place cts global_route route final eco scan_shift views signoff signoff_checks ci clean model xprop
+.PHONY: synth units floorplan place cts global_route route final eco eco_close scan_shift views signoff signoff_checks ci clean model xprop
 .PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow rtl_unscanned
 
 # FINAL DROP SOURCES
@@ -135,6 +135,25 @@ eco: final
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run; \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
 	echo $$stamp > $(ECO_RESULTS)/eco.sha1
+
+# ECO CLOSING ROUND, ON TRIAL
+# flow/eco_close.tcl mends the endpoints that the ECO stage's whole-block reroute leaves short and
+# routes again only the nets that it changes, into a flow variant of its own ($(FLOW_VARIANT)_close).
+# It is not part of make eco or make signoff, and sign-off does not read its database: on the base
+# its router stopped on pins without an access point among the kept wires, and no run has finished
+# (run record "ECO closing round and the router's allocator").
+CLOSE_VARIANT = $(FLOW_VARIANT)_close
+CLOSE_PARASITICS = build/signoff/$(CLOSE_VARIANT)_parasitics
+eco_close: eco
+	@set -e; \
+	signoff run -j 4 --only parasitics --out $(CLOSE_PARASITICS) $(SIGNOFF_CONFIG); \
+	rm -rf $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(CLOSE_VARIANT) \
+	  $(WORK)/objects/asap7/caroni_imd/$(CLOSE_VARIANT) $(WORK)/reports/asap7/caroni_imd/$(CLOSE_VARIANT); \
+	mkdir -p $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT); \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT)/6_1_fill.sdc; \
+	ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_PARASITICS=$(CLOSE_PARASITICS)/parasitics $(ROUTE_LOCK) \
+	  $(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) RUN_SCRIPT=flow/eco_close.tcl RUN_LOG_NAME_STEM=7_eco_close run; \
+	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) do-6_report do-gds
 
 # SCAN SHIFT
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb

@@ -734,6 +734,18 @@ before its timing repairs:
   the mean, picked when the constraints are read, so the stage reads
   them again after these steps and before its timing repairs.
 
+The stage then routes the whole block again, which moves the slack of
+paths that it never touched. On the base of 095b9d3 it had repaired hold
+to 8 ps on its estimates, and sign-off then found -1.4 ps at FF on one
+scan input path (run record "ECO closing round and the router's
+allocator"). A closing round (``flow/eco_close.tcl``, ``make
+eco_close``) is on trial: it reads sign-off's parasitics of the ECO
+database, gives each endpoint with less than 4 ps of hold a chain of up
+to three delay buffers at its pin (none that would leave it under 5 ps
+of setup), and routes again only the nets that it changes and the small
+nets beside its new cells. Its router has not yet finished among the
+kept wires, so it is not part of ``make eco``.
+
 Reset tree
 ~~~~~~~~~~
 
