@@ -43,21 +43,21 @@ the clocks of registers that capture early by one or two buffers (about
 20 ps each at SS), port registers only while they stay 5 ps inside the
 port skew limit. Measured with ``make clock_tree`` on the ECO database
 of the base (flow of 5392572 with the tree step of 19be716, ECO stage of
-c20ed10, the flow's extraction):
+095b9d3, the flow's extraction):
 
 ======  ======================  ================================
 corner  mean insertion delay    spread of the branch means
 ======  ======================  ================================
-SS      453.1 ps                20.4 ps (167 branches)
-FF      232.3 ps                13.6 ps
+SS      452.9 ps                18.4 ps (167 branches)
+FF      232.2 ps                13.8 ps
 ======  ======================  ================================
 
 Sign-off's clocks check on the same database finds a clock pin slew of
-at most 37.2 ps at TT against 60, and a spread of 36.0 ps at SS between
+at most 35.7 ps at TT against 60, and a spread of 37.0 ps at SS between
 the mean clock arrival at the port registers and the latest of them,
-against 45.45 (``u_nbr.in_data[21]``; 35.0 ps at TT and 34.8 ps at FF).
-The mean arrival at the port registers is 419.0 ps at SS, 311.6 ps at
-TT and 251.8 ps at FF.
+against 45.45 (``u_nbr.in_data[11]``; 34.4 ps at TT and 34.2 ps at FF).
+The mean arrival at the port registers is 418.9 ps at SS, 311.5 ps at
+TT and 251.6 ps at FF.
 
 On the final drop's ECO database (``make eco REVISION=satd8`` on the
 checkout of 570b4a6), the same check measures a mean insertion delay of
@@ -180,12 +180,12 @@ pins.
 
 The base's views were written by ``make views`` from its ECO database,
 as part of ``make signoff_checks REVISION=base`` on the checkout of
-c20ed10 (flow of 5392572, ECO stage of c20ed10). That database gives
-SIGNOFF FAIL on hold at FF (six paths from scan inputs, up to 2.6 ps
-short) with the ``rtl`` check open (``tool:`` row), so the views
-describe a database that is not signed off; the hold miss lies on the
-scan inputs, inside the block, and the checkout's ECO stage reads the
-constraints again to repair it. Outline, pins, macro placement and power grid are
+095b9d3 (flow of 5392572, ECO stage of 095b9d3). That database gives
+SIGNOFF OPEN: hold at FF misses by 1.4 ps on one path from a scan
+input, and the ``rtl`` check is open (``tool:`` row), both on the
+pending list, so the views describe a database that is not signed off.
+The hold miss lies between ``scan_in[3]`` and the first flop of its
+chain, inside the block. Outline, pins, macro placement and power grid are
 frozen for both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions

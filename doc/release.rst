@@ -9,9 +9,9 @@ of 1728d0a (5 h 41 min at 8 threads, 41.6 GB peak). The base was then
 rebuilt from its placed database with the tree step of 19be716 (``make
 final`` on 5392572) and taken through the ECO stage, sign-off and the
 own checks by ``make eco`` and ``make signoff_checks`` on the checkout
-of c20ed10, and the README's base figures come from that run. The
-checkout's ECO stage has changed since (it reads the constraints again
-after its clock changes) and has not been run to the end. The final drop was routed and taken through the
+of 095b9d3, and the README's base figures come from that run. A closing
+round of the ECO stage (``make eco_close``) is on trial and not part of
+``make signoff``. The final drop was routed and taken through the
 ECO stage, sign-off and the own checks by ``make eco`` and ``make
 signoff_checks`` with ``REVISION=satd8`` on the checkout of 570b4a6,
 and the README's final-drop figures come from that run. Since then the
@@ -24,13 +24,14 @@ Verdicts
 ====================================  ===========================  =====================================
 configuration                         run                          verdict
 ====================================  ===========================  =====================================
-``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF FAIL: 26 checks passed, slack
-(base)                                ``make signoff_checks``,     failed (hold -2.6 ps at FF on six
-                                      checkout of c20ed10          scan input paths), rtl open (a
-                                                                   ``tool:`` row in signoff/pending)
+``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF OPEN: 26 checks passed, slack
+(base)                                ``make signoff_checks``,     open (hold -1.4 ps at FF on one scan
+                                      checkout of 095b9d3          input path) and rtl open (a ``tool:``
+                                                                   row), both in signoff/pending
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF FAIL: 27 checks passed, rtl
-(base)                                on the same database,        and slack failed, since the release
-                                      checkout of 095b9d3          bars take no pending row
+(base)                                on the ECO database of       and slack failed, since the release
+                                      c20ed10, checkout of         bars take no pending row; not run on
+                                      095b9d3                      the database of 095b9d3
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed, slack
 (final drop)                          ``make signoff_checks``,     (hold -0.1 ps at FF on one endpoint)
                                       checkout of 570b4a6 with     and clocks (port skew 75.7 ps against
@@ -49,11 +50,10 @@ Pending
   lanes' ``shifted7`` registers and pass it once their scan flip-flops
   are replaced by their plain twins (``make rtl_unscanned``, passed).
   Tried again with signoff 1.6d, with the same result.
-- Base, hold: six paths from scan inputs 2.6 ps short at FF (5.6 ps
-  in all) in both modes, on the ECO database of c20ed10. The ECO stage
-  timed them against a port reference taken before its clock changes;
-  the checkout's stage reads the constraints again, not yet run to the
-  end.
+- Base, hold: one path from ``scan_in[3]`` 1.4 ps short at FF in both
+  modes, on the ECO database of 095b9d3. The ECO stage's whole-block
+  reroute moved it by 9.5 ps after its repair; the closing round that
+  routes only its own changes has not yet finished.
 - Final drop, hold: one endpoint 0.1 ps short at FF in both modes, on
   the ECO database.
 - Final drop, port skew: 75.7 ps at SS against 45.45, from useful skew

@@ -60,6 +60,7 @@ base     5392572    routed           -14.1      -0.109      -4.4   0         0  
 satd8    5392572    global route     -10.2      -0.069      +4.6   0         --   tree step of 19be716
 eco      c20ed10    ECO trial drop   +4.5       --          +8.0   --        --   estimate, no reroute (exp.)
 eco      c20ed10    ECO on 5392572   +10.7      0           -2.6   0         0    110,675 cells, 190 balance buffers
+eco      095b9d3    ECO on 5392572   +2.8       0           -1.4   0         0    110,742 cells, 87 min, 40.3 GB
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -142,7 +143,9 @@ the ECO stage of that commit: the trial on the drop's routed database
 of 570b4a6, stopped before its reroute, gives the stage's own estimate;
 the base row is sign-off's slack check on the base's ECO database (run
 record "ECO bounds for port registers, branch chains, and the base
-rebuilt with the tree of 19be716").
+rebuilt with the tree of 19be716"). The eco row of 095b9d3 is sign-off's
+slack check on the base's ECO database of that commit (run record "ECO
+closing round and the router's allocator").
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration and is written by ``signoff run --record``.
@@ -185,3 +188,6 @@ Records:
 - ``r19_eco_bounds.rst``: the ECO stage's bound for port registers,
   branch chains and hold margin, the base routed and signed off with the
   tree step of 19be716, and its hold miss at scan inputs
+- ``r20_eco_close.rst``: the base through the ECO stage that reads its
+  constraints again, the closing round on trial, and the router under
+  jemalloc

@@ -2,18 +2,18 @@ name,figure,value
 caroni_imd,bench_cycles,39889
 caroni_imd,bench_dt16_cycles,3540
 caroni_imd,bench_sweep16_cycles,2139
-caroni_imd,cell_area_um2,15865.4
+caroni_imd,cell_area_um2,15870.3
 caroni_imd,core_area_um2,41242
 caroni_imd,die_area_um2,43050.4
 caroni_imd,excepted_endpoints,0
 caroni_imd,exceptions,1
-caroni_imd,hold_slack_ns,-0.002598
+caroni_imd,hold_slack_ns,-0.001421
 caroni_imd,period_ns,0.909
-caroni_imd,power_mw,107.812
-caroni_imd,setup_slack_ns,0.010703
+caroni_imd,power_mw,107.811
+caroni_imd,setup_slack_ns,0.002821
 caroni_imd,synth_cells,101600
 caroni_imd,timed_endpoints,74993
-caroni_imd,wire_length_um,731762
+caroni_imd,wire_length_um,731821
 caroni_imd_satd8,bench_cycles,40449
 caroni_imd_satd8,bench_dt16_cycles,3659
 caroni_imd_satd8,bench_sweep16_cycles,2146
