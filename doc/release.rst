@@ -29,9 +29,8 @@ configuration                         run                          verdict
                                       checkout of 095b9d3          input path) and rtl open (a ``tool:``
                                                                    row), both in signoff/pending
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF FAIL: 27 checks passed, rtl
-(base)                                on the ECO database of       and slack failed, since the release
-                                      c20ed10, checkout of         bars take no pending row; not run on
-                                      095b9d3                      the database of 095b9d3
+(base)                                on the same database,        and slack failed, since the release
+                                      checkout of 312802d          bars take no pending row
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed, slack
 (final drop)                          ``make signoff_checks``,     (hold -0.1 ps at FF on one endpoint)
                                       checkout of 570b4a6 with     and clocks (port skew 75.7 ps against

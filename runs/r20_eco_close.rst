@@ -49,6 +49,10 @@ cells, SLVT 8.9%, the clock tree at the tree (460.5/233.4 ps, spreads
 19.0/15.1 ps) and routed (452.9/232.2 ps, spreads 18.4/13.8 ps), scan shift (978 cycles), ``make rtl_unscanned``
 (7 of 7), the model, the four-state run and the views.
 
+``signoff run -j 4 --release`` on the same database (own ``--out``,
+checkout of 312802d, 40 min) gave SIGNOFF FAIL: 27 passed, ``rtl`` and
+``slack`` failed, since the release bars take no pending row.
+
 The one hold miss, from sign-off's report (FF, ``func``)::
 
   clkbuf_4_1_0_u_refb.u_gate_left.u_icg_clone5_gclk/Y   0.2312
@@ -115,15 +119,25 @@ that was not kept (the ECO stage in ``base_eco1``, the closing round in
    158 more nets and started the route from the beginning; stopped by
    hand there, since the run could no longer end in time for sign-off.
 
+5. A control run on the same database with no change at all (no
+   endpoint mended, nothing placed, no wire taken out; the incremental
+   global route opened and closed, then one router iteration, without
+   jemalloc): the router reported the same pin of ``left_col[183]``
+   without an access point, 3 min 46 s into its first iteration. The
+   stop therefore comes from routing this database again with its
+   wires kept, not from the round's changes. (A first try of this
+   control, with jemalloc and the legalizer run with nothing to place,
+   crashed in the legalizer, ``dpl::Grid::markBlocked``.)
+
 Each stop restarts the whole route, and each iteration works the whole
 block (about 20 minutes here), so the kept-wire route is as slow as the
-whole-block one and less sure to end. The options left: take out the
-nets around every flop pin of the scan and enable nets near new cells
-before the first route, keep the new buffers a site away from other
-cells with placement padding, or route the changed nets in a session of
-their own with every other net held as special wiring, as the ECO
-stage's first record listed (run record "ECO stage"). None has been
-tried.
+whole-block one and less sure to end. Since the control run stops
+on the same pin, the next step is to find which kept shapes leave
+``left_col[183]``'s scan enable pin without an access point before the
+round is tried again; routing the changed nets in a session of their
+own with every other net held as special wiring, as the ECO stage's
+first record listed (run record "ECO stage"), routes no other net and
+so would not stop on that pin. Neither has been tried.
 
 The router's allocator
 ----------------------
