@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: synth units floorplan place cts global_route route final eco eco_close scan_shift views signoff signoff_checks ci clean model xprop
-.PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow rtl_unscanned
+.PHONY: clock_tree satd8_src base_floorplan check_frozen signoff_revision ci_function ci_flow
 
 # FINAL DROP SOURCES
 # rtl/, tb/, model/ and tests/cases/ are copied to build/satd8/src and every patch in eco/satd8 is
@@ -111,8 +111,8 @@ final: route
 # ECO
 # The ECO stage repairs the routed database with sign-off's own parasitics (flow/eco.tcl). Its
 # results are a flow variant of their own (base_eco, satd8_eco), so that the flow's final stage
-# writes the report, netlist and GDS from them, and sign-off, the own checks and the views read
-# that database. Sign-off extracts the parasitics of the flow's database from a copy of the
+# writes the report, netlist and GDS from them, and the closing round below starts from that
+# database. Sign-off extracts the parasitics of the flow's database from a copy of the
 # revision's configuration whose files name that database. The stage is redone when its input
 # database, its scripts or the constraints change, and holds ROUTE_LOCK around its whole run.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -125,7 +125,7 @@ eco: final
 	  echo "eco: $(ECO_RESULTS) is up to date"; exit 0; fi; \
 	set -e; \
 	mkdir -p build/signoff; \
-	sed 's#/$(FLOW_VARIANT)_eco/#/$(FLOW_VARIANT)/#' $(SIGNOFF_CONFIG) > build/signoff/$(ECO_VARIANT)_input.toml; \
+	sed 's#/$(FLOW_VARIANT)_close/#/$(FLOW_VARIANT)/#' $(SIGNOFF_CONFIG) > build/signoff/$(ECO_VARIANT)_input.toml; \
 	signoff run -j 4 --only parasitics --out $(ECO_PARASITICS) build/signoff/$(ECO_VARIANT)_input.toml; \
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/caroni_imd/$(ECO_VARIANT) $(WORK)/objects/asap7/caroni_imd/$(ECO_VARIANT) \
 	  $(WORK)/reports/asap7/caroni_imd/$(ECO_VARIANT); \
@@ -136,24 +136,33 @@ eco: final
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
 	echo $$stamp > $(ECO_RESULTS)/eco.sha1
 
-# ECO CLOSING ROUND, ON TRIAL
-# flow/eco_close.tcl mends the endpoints that the ECO stage's whole-block reroute leaves short and
-# routes again only the nets that it changes, into a flow variant of its own ($(FLOW_VARIANT)_close).
-# It is not part of make eco or make signoff, and sign-off does not read its database: on the base
-# its router stopped on pins without an access point among the kept wires, and no run has finished
-# (run record "ECO closing round and the router's allocator").
+# ECO CLOSING ROUND
+# flow/eco_close.tcl mends the endpoints that the ECO stage's whole-block reroute leaves short of
+# hold or setup by swapping cells between threshold-voltage flavors, which moves no cell and no wire,
+# on sign-off's parasitics of the ECO stage's database. Its results are a flow variant of their own
+# ($(FLOW_VARIANT)_close), whose database sign-off, the own checks and the views read. Sign-off
+# extracts the parasitics of the ECO stage's database from a copy of the revision's configuration
+# whose files name that database. The round is redone when its input database, its script or the
+# constraints change.
 CLOSE_VARIANT = $(FLOW_VARIANT)_close
+CLOSE_RESULTS = $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT)
 CLOSE_PARASITICS = build/signoff/$(CLOSE_VARIANT)_parasitics
+CLOSE_INPUTS = $(ECO_RESULTS)/6_final.odb flow/eco_close.tcl flow/func.sdc
 eco_close: eco
-	@set -e; \
-	signoff run -j 4 --only parasitics --out $(CLOSE_PARASITICS) $(SIGNOFF_CONFIG); \
-	rm -rf $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(CLOSE_VARIANT) \
+	@stamp=$$(cat $(CLOSE_INPUTS) | sha1sum | cut -c1-40); \
+	if test -s $(CLOSE_RESULTS)/6_final.gds && test "$$(cat $(CLOSE_RESULTS)/eco_close.sha1 2>/dev/null)" = "$$stamp"; then \
+	  echo "eco_close: $(CLOSE_RESULTS) is up to date"; exit 0; fi; \
+	set -e; \
+	sed 's#/$(CLOSE_VARIANT)/#/$(ECO_VARIANT)/#' $(SIGNOFF_CONFIG) > build/signoff/$(CLOSE_VARIANT)_input.toml; \
+	signoff run -j 4 --only parasitics --out $(CLOSE_PARASITICS) build/signoff/$(CLOSE_VARIANT)_input.toml; \
+	rm -rf $(CLOSE_RESULTS) $(WORK)/logs/asap7/caroni_imd/$(CLOSE_VARIANT) \
 	  $(WORK)/objects/asap7/caroni_imd/$(CLOSE_VARIANT) $(WORK)/reports/asap7/caroni_imd/$(CLOSE_VARIANT); \
-	mkdir -p $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT); \
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(WORK)/results/asap7/caroni_imd/$(CLOSE_VARIANT)/6_1_fill.sdc; \
-	ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_PARASITICS=$(CLOSE_PARASITICS)/parasitics $(ROUTE_LOCK) \
-	  $(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) RUN_SCRIPT=flow/eco_close.tcl RUN_LOG_NAME_STEM=7_eco_close run; \
-	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) do-6_report do-gds
+	mkdir -p $(CLOSE_RESULTS); \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(CLOSE_RESULTS)/6_1_fill.sdc; \
+	ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_PARASITICS=$(CLOSE_PARASITICS)/parasitics \
+	  $(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) NUM_CORES=4 RUN_SCRIPT=flow/eco_close.tcl RUN_LOG_NAME_STEM=7_eco_close run; \
+	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) do-6_report do-gds; \
+	echo $$stamp > $(CLOSE_RESULTS)/eco_close.sha1
 
 # SCAN SHIFT
 SCAN_DATABASE ?= $(RESULTS)/3_place.odb
@@ -174,27 +183,11 @@ clock_tree:
 	  || failed="$$failed FF"; \
 	if [ -n "$$failed" ]; then echo "clock_tree FAILED:$$failed"; exit 1; fi
 
-# RTL CHECK OF THE FUNCTIONAL NETLIST
-# Sign-off's rtl check fails on the scan netlist where it passes on the same netlist with each scan
-# flip-flop replaced by its plain twin (signoff/pending, run record "RTL comparison misses"). This
-# stand-in writes that copy of the signed-off database, after tracing every scan flip-flop's enable
-# back to the scan_en port, and runs sign-off's rtl check on it. Either step failing fails it.
-RTL_DATABASE ?= $(ECO_RESULTS)/6_final.odb
-RTL_UNSCANNED = build/signoff/$(FLOW_VARIANT)_unscanned
-rtl_unscanned:
-	@test -s $(RTL_DATABASE) || { echo "rtl_unscanned: $(RTL_DATABASE) is missing" >&2; exit 1; }
-	rm -rf $(RTL_UNSCANNED) && mkdir -p $(RTL_UNSCANNED)
-	UNSCAN_DATABASE=$(RTL_DATABASE) UNSCAN_OUTPUT=$(RTL_UNSCANNED)/unscanned.odb \
-	  openroad -no_splash -exit -threads 2 scripts/rtl_unscanned/unscan.tcl
-	sed -e 's#^odb = .*#odb = "$(RTL_UNSCANNED)/unscanned.odb"#' -e '/^gds = /d' $(SIGNOFF_CONFIG) \
-	  > $(RTL_UNSCANNED).toml
-	signoff run -j 2 --only rtl --out $(RTL_UNSCANNED)/signoff $(RTL_UNSCANNED).toml
-
 # HAND-OFF VIEWS
 # The views are written in ORFS's environment, since only its make resolves the platform's library
 # lists and extraction rules. Every session is pinned to four threads. A step that fails does not
 # stop the others, and the target fails at the end and names it.
-VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_DATABASE ?= $(CLOSE_RESULTS)/6_final.odb
 VIEWS_FOLDER = $(if $(SATD8),build/satd8/views,build/views)
 VIEW = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_FOLDER=$(VIEWS_FOLDER) \
   $(ORFS) NUM_CORES=4 LOG_DIR=$(VIEWS_FOLDER)/logs run
@@ -252,10 +245,10 @@ signoff:
 signoff_revision:
 	rm -rf $(WORK)/results/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(FLOW_VARIANT) \
 	  $(WORK)/objects/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/reports/asap7/caroni_imd/$(FLOW_VARIANT) \
-	  $(ECO_RESULTS) \
+	  $(ECO_RESULTS) $(CLOSE_RESULTS) \
 	  $(if $(SATD8),build/satd8)
 	@failed=""; \
-	$(MAKE) --no-print-directory eco || failed=" eco"; \
+	$(MAKE) --no-print-directory eco_close || failed=" eco"; \
 	$(MAKE) --no-print-directory signoff_checks || failed="$$failed $$(cat build/signoff/$(REVISION).failed)"; \
 	echo $$failed > build/signoff/$(REVISION).failed; \
 	test -z "$$failed"
@@ -264,13 +257,12 @@ signoff_checks:
 	@mkdir -p build/signoff; \
 	failed=""; \
 	signoff run --record -j $(NUM_CORES) $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
-	REVISION=$(REVISION) CHECK_DEF=$(ECO_RESULTS)/6_final.def openroad -no_splash -exit -threads $(NUM_CORES) -db $(ECO_RESULTS)/6_final.odb scripts/check_floorplan.tcl \
+	REVISION=$(REVISION) CHECK_DEF=$(CLOSE_RESULTS)/6_final.def openroad -no_splash -exit -threads $(NUM_CORES) -db $(CLOSE_RESULTS)/6_final.odb scripts/check_floorplan.tcl \
 	  || failed="$$failed check_floorplan"; \
-	$(if $(SATD8),$(MAKE) --no-print-directory check_frozen FROZEN_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check_frozen";) \
+	$(if $(SATD8),$(MAKE) --no-print-directory check_frozen FROZEN_DATABASE=$(CLOSE_RESULTS)/6_final.odb || failed="$$failed check_frozen";) \
 	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(RESULTS)/4_cts.odb || failed="$$failed clock_tree_cts"; \
-	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed clock_tree_routed"; \
-	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
-	$(MAKE) --no-print-directory rtl_unscanned || failed="$$failed rtl_unscanned"; \
+	$(MAKE) --no-print-directory clock_tree CLOCK_DATABASE=$(CLOSE_RESULTS)/6_final.odb || failed="$$failed clock_tree_routed"; \
+	$(MAKE) --no-print-directory scan_shift SCAN_DATABASE=$(CLOSE_RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory model || failed="$$failed model"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \

@@ -739,12 +739,21 @@ paths that it never touched. On the base of 095b9d3 it had repaired hold
 to 8 ps on its estimates, and sign-off then found -1.4 ps at FF on one
 scan input path (run record "ECO closing round and the router's
 allocator"). A closing round (``flow/eco_close.tcl``, ``make
-eco_close``) is on trial: it reads sign-off's parasitics of the ECO
-database, gives each endpoint with less than 4 ps of hold a chain of up
-to three delay buffers at its pin (none that would leave it under 5 ps
-of setup), and routes again only the nets that it changes and the small
-nets beside its new cells. Its router has not yet finished among the
-kept wires, so it is not part of ``make eco``.
+eco_close``) follows it and makes the database that sign-off reads. It
+reads sign-off's parasitics of the ECO database and swaps cells between
+the kit's three threshold-voltage flavors only. A cell's flavors have the
+same size, pins and obstructions in the kit's LEF and differ in their
+implant layers alone, so no cell or wire moves and those parasitics stay
+the result's. Each endpoint under 3 ps of setup takes the swap towards a
+faster flavor, along its worst path, that raises its slack most; each
+endpoint under 3 ps of hold then takes swaps towards slower flavors, and
+its capturing register may take either way, since a flavor's hold time
+differs. A swap is kept only where no corner's worst setup or hold slack
+falls below the lesser of its figure before and the 3 ps target, and no
+slew or capacitance limit is newly broken. An earlier round of this stage
+that added delay buffers had to route again, and its router stopped among
+the kept wires on pins without an access point (DRT-1231), so it was
+replaced.
 
 Reset tree
 ~~~~~~~~~~

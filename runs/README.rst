@@ -61,6 +61,7 @@ satd8    5392572    global route     -10.2      -0.069      +4.6   0         -- 
 eco      c20ed10    ECO trial drop   +4.5       --          +8.0   --        --   estimate, no reroute (exp.)
 eco      c20ed10    ECO on 5392572   +10.7      0           -2.6   0         0    110,675 cells, 190 balance buffers
 eco      095b9d3    ECO on 5392572   +2.8       0           -1.4   0         0    110,742 cells, 87 min, 40.3 GB
+close    (r21)      Vt swaps on 095b +5.1       0           +2.2   0         0    4 swaps, no wire moved
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -191,3 +192,6 @@ Records:
 - ``r20_eco_close.rst``: the base through the ECO stage that reads its
   constraints again, the closing round on trial, and the router under
   jemalloc
+- ``r21_vt_close.rst``: the closing round by threshold-voltage swaps, the
+  ``rtl`` check with the registers that synthesis removed or recoded
+  listed, and the base's sign-off on the closing round's database
