@@ -41,9 +41,10 @@ budget). The ECO stage balances the gate branches again on sign-off's
 parasitics, with chains of up to three delay buffers, and then delays
 the clocks of registers that capture early by one or two buffers (about
 20 ps each at SS), port registers only while they stay 5 ps inside the
-port skew limit. Measured with ``make clock_tree`` on the ECO database
+port skew limit. The closing round that follows swaps no clock tree
+cell. Measured with ``make clock_tree`` on the closing round's database
 of the base (flow of 5392572 with the tree step of 19be716, ECO stage of
-095b9d3, the flow's extraction):
+095b9d3, closing round of eb05dc3, the flow's extraction):
 
 ======  ======================  ================================
 corner  mean insertion delay    spread of the branch means
@@ -178,15 +179,12 @@ passes through an SRAM, since every port has its own register, but the
 models' clock tree delays include the typical load of the SRAM clock
 pins.
 
-The base's views were written by ``make views`` from its ECO database,
-as part of ``make signoff_checks REVISION=base`` on the checkout of
-095b9d3 (flow of 5392572, ECO stage of 095b9d3). That database gives
-SIGNOFF OPEN: hold at FF misses by 1.4 ps on one path from a scan
-input, and the ``rtl`` check is open (``tool:`` row), both on the
-pending list, so the views describe a database that is not signed off.
-The hold miss lies between ``scan_in[3]`` and the first flop of its
-chain, inside the block. Outline, pins, macro placement and power grid are
-frozen for both revisions since RTL freeze (run record "RTL freeze").
+The base's views were written by ``make views`` from the closing
+round's database, as part of ``make signoff_checks REVISION=base`` on
+the checkout of eb05dc3 (flow of 5392572, ECO stage of 095b9d3, closing
+round of eb05dc3). That database gives SIGNOFF PASS with nothing
+pending. Outline, pins, macro placement and power grid are frozen for
+both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions
 ---------

@@ -61,7 +61,7 @@ satd8    5392572    global route     -10.2      -0.069      +4.6   0         -- 
 eco      c20ed10    ECO trial drop   +4.5       --          +8.0   --        --   estimate, no reroute (exp.)
 eco      c20ed10    ECO on 5392572   +10.7      0           -2.6   0         0    110,675 cells, 190 balance buffers
 eco      095b9d3    ECO on 5392572   +2.8       0           -1.4   0         0    110,742 cells, 87 min, 40.3 GB
-close    (r21)      Vt swaps on 095b +5.1       0           +2.2   0         0    4 swaps, no wire moved
+close    eb05dc3    Vt swaps, base   +5.1       0           +2.2   0         0    4 swaps, no wire moved
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -71,10 +71,11 @@ final drop, built on the base's floorplan (check_frozen passed); its
 detailed route was stopped on purpose, because it needs the memory of a
 whole route and did not fit beside the base's sign-off in that session. The routed row is
 sign-off's (extracted parasitics, both corners, both modes). Pictures of
-the ECO database (eco row of c20ed10 on 5392572): ``routed.png``, ``routed_congestion.png`` and
-``routed_ir_drop.png``, reduced from the final report images of the flow
-variant ``base_eco`` with ImageMagick (``convert -resize 900x -colors
-256``, 600 wide for the IR picture).
+the base's signed-off database (close row of eb05dc3): ``routed.png``,
+``routed_congestion.png`` and ``routed_ir_drop.png``, reduced from the
+final report images of the flow variant ``base_close`` with ImageMagick
+(``convert -resize 900x -colors 256``, 600 wide for the congestion and
+IR pictures).
 
 The eco row is the ECO stage of e984353 on the routed database of
 7a3caf0 (run record "ECO closure"): setup and hold from sign-off's

@@ -116,8 +116,40 @@ hold +2.227 ps) but failed two items, since the pending rows of hold at
 FF no longer had anything under them; the command's note asked for the
 rtl row to go as well. The three rows are removed.
 
-Not run yet
------------
+``make signoff_checks REVISION=base NUM_CORES=6`` on the checkout of
+eb05dc3 (the ``base_close`` database above; beside the final drop's ECO
+stage): ``signoff run --record`` gave SIGNOFF PASS, 28 checks passed
+(frozen, antenna, rebuilt, levels, faults and record do not apply), with
+nothing pending:
 
-- ``make signoff_checks REVISION=base`` on the ``base_close`` database:
-  the whole sign-off with ``--record`` and the own checks.
+===============================  =========================================
+figure                           base_close (eb05dc3)
+===============================  =========================================
+setup, SS, ``func``              +5.119 ps, ``u_refb.left_group[1]`` to
+                                 ``left_arr[50]``
+hold, FF, both modes             +2.227 ps, ``scan_in[3]`` to
+                                 ``u_pred.bil_w_third`` SI
+hold, SS / TT                    +12.377 / +9.099 ps
+port skew, ``func``, SS/TT/FF    37.0 / 34.4 / 34.2 ps (limit 45.45)
+clock pin slew, TT               35.7 ps (limit 60)
+power, SS, workload              107.8 mW (estimate)
+IR drop, worst rail              1.58%, 9.97 mV (estimate)
+rtl                              7 of 7 items, 524 of 45,701 points on
+                                 random runs
+===============================  =========================================
+
+The own checks all passed: utilization 47.3%, 110,742 placed cells,
+SLVT 8.9% (9,827 cells), floorplan and scan targets (16 chains of 913 to
+914 flops), the clock tree at the tree (460.5 and 233.4 ps, branch
+spreads 19.0 and 15.1 ps) and routed (452.9 and 232.2 ps, 18.4 and 13.8
+ps), the scan shift simulation (16 chains, 14,621 flops, 978 cycles),
+the model's tests (36), the four-state run (3 results, 3,020 cycles) and
+the views. The target took 40 min 47 s, 12.8 GB at most in one process,
+and ended "all sign-off steps passed (base)".
+
+Not run
+-------
+
+- ``signoff run --release`` on the ``base_close`` database.
+- ``make signoff`` in one piece: the base's stages ran one after the
+  other, each from the last one's database with matching stamps.

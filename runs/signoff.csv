@@ -7,10 +7,10 @@ caroni_imd,core_area_um2,41242
 caroni_imd,die_area_um2,43050.4
 caroni_imd,excepted_endpoints,0
 caroni_imd,exceptions,1
-caroni_imd,hold_slack_ns,-0.001421
+caroni_imd,hold_slack_ns,0.002227
 caroni_imd,period_ns,0.909
-caroni_imd,power_mw,107.811
-caroni_imd,setup_slack_ns,0.002821
+caroni_imd,power_mw,107.81
+caroni_imd,setup_slack_ns,0.005119
 caroni_imd,synth_cells,101600
 caroni_imd,timed_endpoints,74993
 caroni_imd,wire_length_um,731821
