@@ -60,16 +60,15 @@ against 45.45 (``u_nbr.in_data[11]``; 34.4 ps at TT and 34.2 ps at FF).
 The mean arrival at the port registers is 418.9 ps at SS, 311.5 ps at
 TT and 251.6 ps at FF.
 
-On the final drop's ECO database (``make eco REVISION=satd8`` on the
-checkout of 570b4a6), the same check measures a mean insertion delay of
-483.8 ps at SS and 247.3 ps at FF, and branch means 36.3 ps and 24.2 ps
-apart (196 branches), over the plan's 30 and 20 ps. Sign-off finds a
-clock pin slew of at most 43.8 ps at TT, and a port skew of 75.7 ps at
-SS (``res_data[41]``), over the 45.45 ps limit, because the ECO stage
-delayed the clocks of port registers for setup. The checkout's ECO
-stage bounds that, but has not been run on the drop to the end. Until
-then, a parent that times the drop's ports must take the port registers'
-own arrivals from its timing models, not the mean.
+On the final drop's closing round database (``make final
+REVISION=satd8`` on 7fd77e5 with the tree step of 19be716, ``make
+eco_close REVISION=satd8`` on eb05dc3), the same check measures a mean
+insertion delay of 451.2 ps at SS and 231.9 ps at FF, and branch means
+23.6 ps and 16.5 ps apart (196 branches). Sign-off finds a clock pin
+slew of at most 39.8 ps at TT, and a port skew of 39.1 ps at SS
+(``res_data[82]``; 39.3 ps at TT and 39.8 ps at FF) against 45.45. The
+mean arrival at the port registers is 417.2 ps at SS, 310.9 ps at TT
+and 251.4 ps at FF.
 
 The chip's clock must reach ``clk`` with the driver and within the input
 budget below. Port registers are timed against the mean arrival at the
@@ -199,11 +198,12 @@ takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
 3,540. The final drop also writes its 8x8 block store through five clock
 gates of its own, whose test enable is ``scan_en`` like every other
 gate's. The final drop's views go to ``build/satd8/views``. They were
-written by ``make views`` from its ECO database, as part of ``make
-signoff_checks REVISION=satd8`` on the checkout of 570b4a6, which gives
-SIGNOFF FAIL on hold (one endpoint 0.1 ps short at FF) and port skew,
-so they describe a database that is not signed off. Its timing models
-have not been compared with the base's.
+written by ``make views`` from its closing round's database, as part of
+``make signoff_checks REVISION=satd8`` on the checkout of eb05dc3, which
+met every timing, clock and physical check of sign-off; its own checks
+miss utilization and the placed cell count (both pending), so the drop
+is not signed off. Its timing models have not been compared with the
+base's.
 
 Power
 -----
@@ -297,7 +297,7 @@ VSS (mV)                  4.32     9.75     17.10
 
 The final drop, with the same grid, feed and macros, gives the same
 worst drop, 1.58% and 9.97 mV at the top-line macros (its ``signoff run
---record`` on the ECO database of 570b4a6, 117.8 mW), since the worst
+--record`` on the closing round's database of eb05dc3, 117.5 mW), since the worst
 point is set by the macros' power and not by the logic.
 
 Note that the sign-off adds the stated macro power (3 mW per 256x32 and

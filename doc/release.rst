@@ -11,12 +11,12 @@ final`` on 5392572), taken through the ECO stage by ``make eco`` on the
 checkout of 095b9d3, and through the ECO closing round, sign-off and the
 own checks by ``make eco_close`` and ``make signoff_checks`` on the
 checkout of eb05dc3; the README's base figures come from that run, which
-gives SIGNOFF PASS. The final drop was routed and taken through the ECO
-stage, sign-off and the own checks by ``make eco`` and ``make
-signoff_checks`` with ``REVISION=satd8`` on the checkout of 570b4a6, and
-the README's final-drop figures come from that run. Since then the tree
-step, the ECO stage and the closing round have changed, and the drop is
-being taken through them.
+gives SIGNOFF PASS, and ``signoff run --release`` on the same database
+passes too. The final drop was routed with the tree step of 19be716
+(``make final REVISION=satd8`` on 7fd77e5) and taken through the ECO
+stage, the closing round, sign-off and the own checks by ``make
+eco_close`` and ``make signoff_checks`` with ``REVISION=satd8`` on the
+checkout of eb05dc3; the README's final-drop figures come from that run.
 
 Verdicts
 --------
@@ -27,14 +27,17 @@ configuration                         run                          verdict
 ``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF PASS: 28 checks passed,
 (base)                                ``make signoff_checks``,     nothing pending
                                       checkout of eb05dc3
-``signoff/caroni_imd.toml``           ``signoff run --release``    not run yet on this database
-(base)                                on the same database
-``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed, slack
-(final drop)                          ``make signoff_checks``,     (hold -0.1 ps at FF on one endpoint)
-                                      checkout of 570b4a6 with     and clocks (port skew 75.7 ps against
-                                      the drop's grid feed         45.45) failed
-``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF FAIL: 28 checks passed, slack
-(final drop)                          on the same database         and clocks failed as above
+``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF PASS: 29 checks passed
+(base)                                on the same database,
+                                      checkout of cf0c4ee
+``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed; slack
+(final drop)                          ``make signoff_checks``,     and clocks failed only on five pending
+                                      checkout of eb05dc3          rows with nothing left under them
+``signoff/caroni_imd_satd8.toml``     ``signoff run --only``       slack and clocks PASS
+(final drop)                          ``slack,clocks`` with
+                                      those rows removed
+``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    no finished run on this database
+(final drop)
 ====================================  ===========================  =====================================
 
 ``signoff run --release`` cannot pass while signoff/pending holds a row,
@@ -43,16 +46,8 @@ since the release bars allow nothing open.
 Pending
 -------
 
-- Final drop, hold: one endpoint 0.1 ps short at FF in both modes, on
-  the ECO database.
-- Final drop, port skew: 75.7 ps at SS against 45.45, from useful skew
-  on port registers in the ECO stage.
-- Final drop, gate branch spread on the routed database: 36.3 ps at SS
-  and 24.2 ps at FF against 30 and 20.
-- Final drop: utilization 57.2% against 52 +-2 and 131,206 placed cells
-  against 119,000 +-10%, on the ECO database.
-- Final drop clock tree: mean insertion 517.3 ps at SS and 264.4 ps at
-  FF against 500 and 260 on the tree database of 570b4a6's tree step;
-  the checkout's tree step gives 475.9 and 245.8 ps, taken to global
-  route (-10.2 ps) and not yet routed.
+- Final drop: utilization 57.2% against 52 +-2 and 131,116 placed cells
+  against 119,000 +-10%, on the closing round's database.
+- Final drop: a whole sign-off run with the stale rows removed, and
+  ``signoff run --release``.
 - ``make signoff`` has not run in one piece for both revisions.

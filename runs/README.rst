@@ -62,6 +62,9 @@ eco      c20ed10    ECO trial drop   +4.5       --          +8.0   --        -- 
 eco      c20ed10    ECO on 5392572   +10.7      0           -2.6   0         0    110,675 cells, 190 balance buffers
 eco      095b9d3    ECO on 5392572   +2.8       0           -1.4   0         0    110,742 cells, 87 min, 40.3 GB
 close    eb05dc3    Vt swaps, base   +5.1       0           +2.2   0         0    4 swaps, no wire moved
+satd8    7fd77e5    routed           -30.1      -0.298      --     0         0    flow report; 1 h 55 min, 42.3 GB
+eco      eb05dc3    ECO on satd8     -7.4       --          +4.4   0         0    own extraction; 2 h 6 min
+close    eb05dc3    Vt swaps, satd8  +10.2      0           +4.4   0         0    4 swaps, no wire moved
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -196,3 +199,5 @@ Records:
 - ``r21_vt_close.rst``: the closing round by threshold-voltage swaps, the
   ``rtl`` check with the registers that synthesis removed or recoded
   listed, and the base's sign-off on the closing round's database
+- ``r22_satd8_close.rst``: the final drop routed with the tree of
+  19be716, its ECO stage, closing round and sign-off
