@@ -6,6 +6,10 @@ set open_items 0
 # A miss listed in signoff/pending under its own key (no colon) is reported
 # as open and does not fail the check, the same way the sign-off treats its
 # pending rows. The list must exist, so that a lost file cannot hide a miss.
+# The base's rows carry the check's name, and the final drop's the name after
+# "satd8_", so that a row of one revision never hides a miss of the other.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set pending_prefix [expr {$revision eq "base" ? "" : "${revision}_"}]
 set pending {}
 set pending_file signoff/pending
 if {![file exists $pending_file]} {
@@ -20,10 +24,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 proc result {name passed detail} {
-  global failures open_items pending
+  global failures open_items pending pending_prefix
   if {$passed} {
     set verdict PASS
-  } elseif {[lsearch -exact $pending $name] >= 0} {
+  } elseif {[lsearch -exact $pending $pending_prefix$name] >= 0} {
     set verdict OPEN
     incr open_items
   } else {
@@ -86,7 +90,6 @@ foreach inst $macros {
 
 # Each revision is held to its own figures from the plan's sizing, 2 points of utilization and
 # 10% of placed cells either side.
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set targets {base {48.0 110000} satd8 {52.0 119000}}
 if {![dict exists $targets $revision]} {
   puts "FAIL  revision               no targets for $revision"
