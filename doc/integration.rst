@@ -199,8 +199,8 @@ takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
 gates of its own, whose test enable is ``scan_en`` like every other
 gate's. The final drop's views go to ``build/satd8/views``. They were
 written by ``make views`` from its closing round's database, as part of
-``make signoff_checks REVISION=satd8`` on the checkout of eb05dc3, which
-met every timing, clock and physical check of sign-off; its own checks
+``make signoff_checks REVISION=satd8`` on the checkout of 77e0b04, whose
+sign-off run passed (SIGNOFF PASS, 29 checks); its own checks
 miss utilization and the placed cell count (both pending), so the drop
 is not signed off. Its timing models have not been compared with the
 base's.

@@ -14,9 +14,13 @@ checkout of eb05dc3; the README's base figures come from that run, which
 gives SIGNOFF PASS, and ``signoff run --release`` on the same database
 passes too. The final drop was routed with the tree step of 19be716
 (``make final REVISION=satd8`` on 7fd77e5) and taken through the ECO
-stage, the closing round, sign-off and the own checks by ``make
-eco_close`` and ``make signoff_checks`` with ``REVISION=satd8`` on the
-checkout of eb05dc3; the README's final-drop figures come from that run.
+stage and the closing round by ``make eco_close REVISION=satd8`` on the
+checkout of eb05dc3, and signed off with the own checks by ``make
+signoff_checks REVISION=satd8`` on the checkout of 77e0b04; the
+README's final-drop figures come from that run, which gives SIGNOFF
+PASS, and ``signoff run --release`` on the same database passes too. Two
+of the drop's own checks are not met (below), so the drop is not signed
+off.
 
 Verdicts
 --------
@@ -30,24 +34,24 @@ configuration                         run                          verdict
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF PASS: 29 checks passed
 (base)                                on the same database,
                                       checkout of cf0c4ee
-``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF FAIL: 27 checks passed; slack
-(final drop)                          ``make signoff_checks``,     and clocks failed only on five pending
-                                      checkout of eb05dc3          rows with nothing left under them
-``signoff/caroni_imd_satd8.toml``     ``signoff run --only``       slack and clocks PASS
-(final drop)                          ``slack,clocks`` with
-                                      those rows removed
-``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    no finished run on this database
-(final drop)
+``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF PASS: 29 checks passed
+(final drop)                          ``make signoff_checks``,
+                                      checkout of 77e0b04
+``signoff/caroni_imd_satd8.toml``     ``signoff run --release``    SIGNOFF PASS: 30 checks passed
+(final drop)                          on the same database,
+                                      checkout of 77e0b04
 ====================================  ===========================  =====================================
 
-``signoff run --release`` cannot pass while signoff/pending holds a row,
-since the release bars allow nothing open.
+``signoff run --release`` cannot pass while signoff/pending holds a row
+keyed to one of the command's checks, since the release bars allow
+nothing open. The final drop's two rows are keyed to the project's own
+floorplan check (``satd8_utilization``, ``satd8_placed_cells``), which
+the command does not judge, so its release run passes while they stand.
 
 Pending
 -------
 
 - Final drop: utilization 57.2% against 52 +-2 and 131,116 placed cells
-  against 119,000 +-10%, on the closing round's database.
-- Final drop: a whole sign-off run with the stale rows removed, and
-  ``signoff run --release``.
+  against 119,000 +-10%, on the closing round's database (own floorplan
+  check, OPEN).
 - ``make signoff`` has not run in one piece for both revisions.

@@ -201,3 +201,6 @@ Records:
   listed, and the base's sign-off on the closing round's database
 - ``r22_satd8_close.rst``: the final drop routed with the tree of
   19be716, its ECO stage, closing round and sign-off
+- ``r23_satd8_area.rst``: the final drop signed off on its closing
+  round with current pending rows, and its utilization and cell count
+  taken to their causes
