@@ -92,3 +92,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -critical_nets_percentage 10
 export ENABLE_RESISTANCE_AWARE = 1
 endif
+
+# FINAL DROP CLOCK TREE
+# Left to choose, the tree builder builds the whole tree of BUFx24 (0.44 um2 each) and hangs
+# dummy loads on its leaves to even their loads out: on the final drop's tree, 2,042 buffers and
+# 1,479 loads, 1,094 um2 or 3.3 points of utilization. Built of BUFx12 below a BUFx24 root and
+# without dummy loads (the tree step balances the gate branches afterwards), the drop's tree took
+# 1.4 points of utilization and 2,229 cells less, with a mean insertion delay of 463.7 and
+# 232.1 ps and branch spreads of 24.1 and 15.2 ps at SS and FF, against 475.9 and 245.8 ps and
+# 26.8 and 19.5 ps (run record "The final drop signed off on its closing round, and its area").
+# The base keeps the builder's choice, with which its database is built and signed off.
+ifneq ($(filter satd8%,$(FLOW_VARIANT)),)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_buffer BUFx12_ASAP7_75t_L
+endif

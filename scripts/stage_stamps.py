@@ -12,9 +12,11 @@ design_path = os.environ.get("DESIGN_JSON", "design.json")
 # input is a file, a section of the configuration (a heading in capitals), or a variable of the
 # command line. A step's stamp also covers the step before it.
 design = json.load(open(design_path))
-# The final drop's own routing settings count in its stamps only, so that the base's stamps stay
-# those of the database that it was built with.
-drop_routing = ["@FINAL DROP ROUTING"] if os.environ.get("FLOW_VARIANT", "").startswith("satd8") else []
+# The final drop's own tree and routing settings count in its stamps only, so that the base's
+# stamps stay those of the database that it was built with.
+drop = os.environ.get("FLOW_VARIANT", "").startswith("satd8")
+drop_tree = ["@FINAL DROP CLOCK TREE"] if drop else []
+drop_routing = ["@FINAL DROP ROUTING"] if drop else []
 rtl = design["files"] + design.get("inc", [])
 STEPS = [
     ("1_synth", ["clock_period.txt", "1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc",
@@ -33,7 +35,7 @@ STEPS = [
     ("3_5_place_dp", ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
      ["flow/place_repair.tcl", "flow/supply_check.tcl", "@DETAILED PLACEMENT"]),
     ("4_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
-     ["flow/clock_prepare.tcl", "flow/clock_finish.tcl", "@CLOCK TREE"]),
+     ["flow/clock_prepare.tcl", "flow/clock_finish.tcl", "@CLOCK TREE", *drop_tree]),
     ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc"],
      ["flow/grt_layers.tcl", "flow/grt_finish.tcl", "@ROUTING", *drop_routing]),
     ("5_2_route", ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
