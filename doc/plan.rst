@@ -1214,8 +1214,10 @@ ASAP7 has no enable flop, so each takes a hold mux. Five clock gates
 (A bank 0, A bank 1, B, C and E, shared by both copies) would remove
 those muxes, about 2,400 cells by estimate. The gates are now in the
 patch (design review D3), and synthesis gives 117,596 cells and 23,180
-um2, 11.9% more cell area than the base, against 122,708 cells and
-23,678 um2 without them. The count fell by 5,112 cells, about twice the
+um2 against 122,708 cells and 23,678 um2 without them. Both areas count
+the ten macros (7,567.7 um2 by their Liberty): the drop's standard cells
+take 15,612.5 um2 at synthesis, 18.4% more than the base's 13,187.0
+(an earlier figure of 11.9% here compared the totals with the macros). The count fell by 5,112 cells, about twice the
 estimate, and we have not broken the difference down.
 
 Patch and build

@@ -53,5 +53,8 @@ Pending
 
 - Final drop: utilization 57.2% against 52 +-2 and 131,116 placed cells
   against 119,000 +-10%, on the closing round's database (own floorplan
-  check, OPEN).
+  check, OPEN). Since edfa6d2 the drop's flow builds its clock tree of
+  BUFx12 without the builder's dummy loads, 1.4 points of utilization
+  and 2,229 cells less at the tree; the signed-off database was built
+  before that change, and the drop has not been routed with it.
 - ``make signoff`` has not run in one piece for both revisions.

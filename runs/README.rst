@@ -65,6 +65,14 @@ close    eb05dc3    Vt swaps, base   +5.1       0           +2.2   0         0  
 satd8    7fd77e5    routed           -30.1      -0.298      --     0         0    flow report; 1 h 55 min, 42.3 GB
 eco      eb05dc3    ECO on satd8     -7.4       --          +4.4   0         0    own extraction; 2 h 6 min
 close    eb05dc3    Vt swaps, satd8  +10.2      0           +4.4   0         0    4 swaps, no wire moved
+satd8    77e0b04    clock tree       +0.0       0           +5.0   --        --   no dummy loads: 55.88% (c1)
+satd8    77e0b04    clock tree       +0.0       0           +5.0   --        --   BUFx8 sinks: 55.79% (c2)
+satd8    77e0b04    clock tree       +0.1       0           +5.0   --        --   BUFx12 sinks: 55.79% (c3)
+satd8    77e0b04    clock tree       +0.0       0           -29.9  --        --   HB hold cells: 55.73% (c4)
+satd8    77e0b04    clock tree       -2.5       -0.005      +5.0   --        --   BUFx12 tree: 55.13% (c5)
+satd8    77e0b04    clock tree       +0.0       0           +5.0   --        --   BUFx8 tree: 54.90% (c6)
+satd8    77e0b04    global place     --         --          --     --        --   synthesis buffers out (xr)
+satd8    77e0b04    global route     -3.1       -0.395      +0.9   --        --   recover_power, 56.71%
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's

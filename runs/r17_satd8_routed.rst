@@ -160,7 +160,10 @@ Causes and next steps
   the tree step now uses.
 - Utilization and cell count: the drop carries 21% more cell area than
   the base after the ECO stage (19,182 against about 15,850 um2), from
-  11.9% more at synthesis and more repair buffers.
+  18.4% more standard-cell area at synthesis and more repair buffers
+  (this record first said 11.9%, a figure that counted the macros in;
+  run record "The final drop signed off on its closing round, and its
+  area").
 
 Not run
 -------
