@@ -272,14 +272,15 @@ signoff_checks:
 # CI
 # The function checks and the flow through placement run side by side, on 6 and 8 of the
 # machine's 15 cores. The checks of the placed database then share the flow's 8. Each side runs
-# to its end, and the target fails if either failed and names it.
+# to its end, and the target fails if either failed and names it. The flow side leaves out the
+# flow's metric reports (SKIP_REPORT_METRICS), which only write reports and change no database.
 CI_SIGNOFF_JOBS ?= 6
 CI_FLOW_CORES ?= 8
 ci:
 	@rm -rf build/ci; mkdir -p build/ci
 	@$(MAKE) --no-print-directory ci_function > build/ci/function.log 2>&1 & function=$$!; \
 	failed=""; \
-	$(MAKE) --no-print-directory ci_flow NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory ci_flow NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1 || failed="$$failed flow"; \
 	wait $$function || failed="$$failed function"; \
 	echo "== function checks (build/ci/function.log)"; cat build/ci/function.log; \
 	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; echo "CI PASS"
