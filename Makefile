@@ -231,16 +231,19 @@ xprop: $(if $(SATD8),satd8_src)
 # The whole sign-off of both revisions, the base first, since the final drop is built on its
 # floorplan. Every result is rebuilt from the committed files, then the sign-off command and each
 # own check run, one after the other, even when an earlier one fails. The target fails at the end
-# if any of them failed, and names them.
+# if any of them failed, and names them. Both halves take longer than a run on this machine may
+# last, so SIGNOFF_REVISIONS can name one of them; the final drop alone still builds the base's
+# floorplan, which it starts from.
+SIGNOFF_REVISIONS ?= base satd8
 signoff:
 	@mkdir -p build/signoff; \
 	failed=""; \
-	for revision in base satd8; do \
+	for revision in $(SIGNOFF_REVISIONS); do \
 	  rm -f build/signoff/$$revision.failed; \
 	  $(MAKE) --no-print-directory signoff_revision REVISION=$$revision FLOW_VARIANT=$$revision \
 	    || failed="$$failed $$revision:$$(cat build/signoff/$$revision.failed 2>/dev/null | tr ' ' ,)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "both revisions passed every sign-off step"
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "$(SIGNOFF_REVISIONS): every sign-off step passed"
 
 signoff_revision:
 	rm -rf $(WORK)/results/asap7/caroni_imd/$(FLOW_VARIANT) $(WORK)/logs/asap7/caroni_imd/$(FLOW_VARIANT) \
