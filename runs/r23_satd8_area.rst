@@ -146,3 +146,29 @@ drop would still fill about 55% of the core.
 The tree of BUFx12 without dummy loads is taken into the drop's flow
 (section FINAL DROP CLOCK TREE of the flow configuration, edfa6d2); the
 base keeps the builder's choice.
+
+The drop's flow with the new tree
+---------------------------------
+
+``make final REVISION=satd8 NUM_CORES=8`` on the checkout of edfa6d2
+(stamps through placement matched, so the run started at the tree):
+
+==========================  ======================  ======================
+stage                       flow of 5392572         flow of edfa6d2
+==========================  ======================  ======================
+tree: cells, utilization    128,206, 56.51%         125,977, 55.13%
+tree: insertion SS/FF       475.9 / 245.8 ps        463.7 / 232.1 ps
+tree: branch spread SS/FF   26.8 / 19.5 ps          24.1 / 15.2 ps
+tree: setup after repair    -4.2 ps                 -2.5 ps
+hold buffers at the tree    4,578                   3,817
+global route: cells, util.  129,494, 56.84%         126,722, 55.32%
+global route: setup, TNS    -10.2 ps, -0.069 ns     -12.9 ps, -0.047 ns
+global route: hold          +4.6 ps                 +1.9 ps, no violation
+overflow                    0                       0
+==========================  ======================  ======================
+
+The tree step took 16 min 24 s and the global route 25 min 37 s (4.4 GB
+peak). The tree's figures equal those of trial c5 above. If the later
+stages add what they added before (2,910 cells and 0.7 point from the
+tree to the closing round), the closing round comes to about 128,900
+cells and 55.8%.
