@@ -56,5 +56,6 @@ Pending
   check, OPEN). Since edfa6d2 the drop's flow builds its clock tree of
   BUFx12 without the builder's dummy loads, 1.4 points of utilization
   and 2,229 cells less at the tree; the signed-off database was built
-  before that change, and the drop has not been routed with it.
+  before that change. Routed with it on edfa6d2, the drop has 126,722
+  cells and 55.32% before its ECO stage, which has not run yet.
 - ``make signoff`` has not run in one piece for both revisions.

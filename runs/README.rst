@@ -75,6 +75,7 @@ satd8    77e0b04    global place     --         --          --     --        -- 
 satd8    77e0b04    global route     -3.1       -0.395      +0.9   --        --   recover_power, 56.71%
 satd8    edfa6d2    clock tree       -2.5       -0.005      +5.0   --        --   125,977 cells, 55.13%
 satd8    edfa6d2    global route     -12.9      -0.047      +1.9   0         --   126,722 cells, 55.32%
+satd8    edfa6d2    routed           -20.2      -0.168      -8.9   0         0    flow report; 2 h 2 min, 41.8 GB
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's

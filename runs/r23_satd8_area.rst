@@ -168,7 +168,15 @@ overflow                    0                       0
 ==========================  ======================  ======================
 
 The tree step took 16 min 24 s and the global route 25 min 37 s (4.4 GB
-peak). The tree's figures equal those of trial c5 above. If the later
+peak). The detailed route took 2 h 2 min (41.8 GB peak) and ended with
+no violation; the whole run took 2 h 55 min. The flow's report on its
+own extraction: setup -20.2 ps at SS (TNS -0.168 ns; the flow of
+5392572 gave -30.1 ps and -0.298 ns), hold -8.9 ps at FF on 39
+endpoints (the worst at the write data of ``u_nbr.g_ram[1]``), 126,722
+cells and 55.32% (the detailed route adds no cell). ``make eco_close
+REVISION=satd8 NUM_CORES=8`` was started on this database; its ECO stage
+and closing round had not ended when this record was written, so
+nothing of them is recorded here. The tree's figures equal those of trial c5 above. If the later
 stages add what they added before (2,910 cells and 0.7 point from the
 tree to the closing round), the closing round comes to about 128,900
 cells and 55.8%.
