@@ -57,5 +57,7 @@ Pending
   BUFx12 without the builder's dummy loads, 1.4 points of utilization
   and 2,229 cells less at the tree; the signed-off database was built
   before that change. Routed with it on edfa6d2, the drop has 126,722
-  cells and 55.32% before its ECO stage, which has not run yet.
+  cells and 55.32% before its ECO stage, and 127,771 cells and 55.57%
+  after the ECO stage and closing round (af590ee); sign-off has not run
+  on that database.
 - ``make signoff`` has not run in one piece for both revisions.

@@ -76,6 +76,7 @@ satd8    77e0b04    global route     -3.1       -0.395      +0.9   --        -- 
 satd8    edfa6d2    clock tree       -2.5       -0.005      +5.0   --        --   125,977 cells, 55.13%
 satd8    edfa6d2    global route     -12.9      -0.047      +1.9   0         --   126,722 cells, 55.32%
 satd8    edfa6d2    routed           -20.2      -0.168      -8.9   0         0    flow report; 2 h 2 min, 41.8 GB
+eco      af590ee    ECO+close satd8  +9.1       0           >= 0   0         0    127,771 cells, 55.57%; 0 swaps
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's

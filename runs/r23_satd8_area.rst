@@ -174,9 +174,17 @@ own extraction: setup -20.2 ps at SS (TNS -0.168 ns; the flow of
 5392572 gave -30.1 ps and -0.298 ns), hold -8.9 ps at FF on 39
 endpoints (the worst at the write data of ``u_nbr.g_ram[1]``), 126,722
 cells and 55.32% (the detailed route adds no cell). ``make eco_close
-REVISION=satd8 NUM_CORES=8`` was started on this database; its ECO stage
-and closing round had not ended when this record was written, so
-nothing of them is recorded here. The tree's figures equal those of trial c5 above. If the later
+REVISION=satd8 NUM_CORES=8`` on the checkout of af590ee then took 2 h 34
+min (45.3 GB peak). Its ECO stage (7,308 s by its own count) balanced
+the gate branches with 95 buffers (spread 56.5 and 22.1 ps at SS and FF
+before, 27.1 and 14.4 ps by its estimate after), added 1,049 cells in
+all (1,622 on the old tree) and resized 34, and routed 126,521 nets
+again to no violation. The closing round found no endpoint under its
+targets and made no swap (139 s). The flow's final report on the
+closing round's database, on its own extraction: setup +9.14 ps at SS,
+TNS 0, no hold violation. Counted as above, the database holds 127,771
+cells and fills 55.57% of the core less the macros. Sign-off and the own
+checks have not run on it. The tree's figures equal those of trial c5 above. If the later
 stages add what they added before (2,910 cells and 0.7 point from the
 tree to the closing round), the closing round comes to about 128,900
 cells and 55.8%.
