@@ -183,8 +183,11 @@ again to no violation. The closing round found no endpoint under its
 targets and made no swap (139 s). The flow's final report on the
 closing round's database, on its own extraction: setup +9.14 ps at SS,
 TNS 0, no hold violation. Counted as above, the database holds 127,771
-cells and fills 55.57% of the core less the macros. Sign-off and the own
-checks have not run on it. The tree's figures equal those of trial c5 above. If the later
+cells and fills 55.57% of the core less the macros. The own floorplan
+check alone on that database (``REVISION=satd8``, checkout of edcbed5):
+placed cells PASS (127,771 against 119,000 +-10%), utilization OPEN
+(55.6% against 52 +-2), SLVT 9.2%, every floorplan and scan target
+PASS. Sign-off and the other own checks have not run on it. The tree's figures equal those of trial c5 above. If the later
 stages add what they added before (2,910 cells and 0.7 point from the
 tree to the closing round), the closing round comes to about 128,900
 cells and 55.8%.
