@@ -9,7 +9,9 @@ set started [clock seconds]
 # record "ECO closing round and the router's allocator"). This round only swaps cells between the
 # kit's three threshold-voltage flavors (R, L, SL). A cell's flavors have the same size, pins and
 # obstructions in the kit's LEF and differ only in their implant layers, so a swap moves no cell and
-# no wire, and sign-off's parasitics of the ECO stage's database stay those of the result.
+# no wire, and sign-off's parasitics of the ECO stage's database stay those of the result. The
+# round first brings the registers on port paths near the mean clock arrival and the gate branches
+# near each other (CLOCK ARRIVALS below), then mends setup and hold.
 
 # LIBRARIES, DATABASE, PARASITICS AND CONSTRAINTS
 # As in the ECO stage: the parasitics are read before the constraints, since the port budgets
@@ -120,8 +122,8 @@ proc next_flavor {master direction} {
 }
 
 # Cells of a path that a swap may change: the data cells between its start and its end, with the
-# launching and capturing registers. Clock tree cells are never changed, since their delay moves
-# every path of their branch.
+# launching and capturing registers. The setup and hold mends never change a clock tree cell, since
+# its delay moves every path of its branch; only the clock arrival step below does, under the guard.
 proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -195,6 +197,174 @@ proc mend {pin side target direction} {
 }
 
 figures "sign-off's parasitics"
+
+# CLOCK ARRIVALS: PORT SKEW AND BRANCH SPREAD
+# Sign-off holds each register on a port path within 5% of the period of the mean clock arrival at
+# all registers, at every corner, and the plan's clock tree budget holds the means of the gate
+# branches within 30 ps at SS and 20 ps at FF (own check scripts/clock_tree/report.tcl). The ECO
+# stage balances the branches and bounds its port registers before its whole-block reroute, which
+# moves the clock wires too, and it measures the port registers from their own mean. On the final
+# drop of af590ee it read 45.3 ps of port skew at SS after the reroute, where sign-off read 48.4 ps
+# against 45.45 from the mean of all 18,556 registers: the eleven result registers of one leaf lay
+# late, behind a BUFx16f that the tree builder's wire repair (-repair_clock_nets) had put between
+# that leaf and its parent. The own check read the branch means 31.3 ps apart at SS there.
+# This step measures both as sign-off and the own check do, and swaps the clock buffers and gates
+# on the clock paths of the farthest port register and of the latest branch to the next faster
+# flavor, and those of the earliest branch to the next slower one, which moves their clocks with no
+# wire moved. Of all these swaps, one at a time, the one that lowers the larger of the figures'
+# shares of their targets most stays, where the guard of the mends below holds; the step repeats
+# while a figure misses its target. The targets lie inside the limits by the flow's and sign-off's
+# differences seen so far: port skew 5 ps inside the bound, the branch spreads at 0.9 of the budgets.
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  utl::error FLW 993 "[get_full_name $cell] has no pin $name"
+}
+set port_target [expr {0.05 * [get_property [get_clocks clk] period] - 5.0}]
+set spread_targets {arrival_max_rise 27.0 arrival_min_rise 18.0}
+# Registers on port paths, counted as in the ECO stage: those that a data input reaches through
+# logic alone, with the scan inputs, and those that reach an output port so.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} { lappend data_inputs $port }
+}
+set port_cells [dict create]
+foreach pin [concat [sta::get_fanout -from $data_inputs -endpoints_only -flat] \
+  [sta::get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_cells [get_full_name $cell] $cell }
+}
+# A register belongs to the clock gate that drives its tree, or to the ungated tree, as in the own
+# check.
+proc branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set owner [$driver getInst]
+    set master [[$owner getMaster] getName]
+    if {[string match ICG* $master]} { return [$owner getName] }
+    if {![regexp {^(BUF|HB)} $master]} break
+    set net [[$owner findITerm A] getNet]
+  }
+  return ungated
+}
+set register_clock_pins {}
+set branch_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set pin [cell_pin [sta::find_instance [$inst getName]] CLK]
+    lappend register_clock_pins $pin
+    dict lappend branch_pins [branch_of $inst] $pin
+  }
+}
+
+# The figures at SS (late arrivals) and FF (early arrivals): the farthest port register's offset
+# from the mean, early or late, and its cell; each corner's spread of the branch means, with its
+# earliest and latest branch.
+proc clock_figures {} {
+  set port 0.0
+  set port_cell ""
+  set spreads {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrivals [lmap pin $::register_clock_pins { get_property $pin $property }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict for {name cell} $::port_cells {
+      set offset [expr {abs([get_property [cell_pin $cell CLK] $property] - $mean)}]
+      if {$offset > $port} {
+        set port $offset
+        set port_cell $cell
+      }
+    }
+    set means {}
+    dict for {branch pins} $::branch_pins {
+      set sum 0.0
+      foreach pin $pins { set sum [expr {$sum + [get_property $pin $property]}] }
+      lappend means [list [expr {$sum / [llength $pins]}] $branch]
+    }
+    set means [lsort -real -index 0 $means]
+    lappend spreads [list [expr {[lindex $means end 0] - [lindex $means 0 0]}] [lindex $means 0 1] [lindex $means end 1]]
+  }
+  return [list $port $port_cell {*}$spreads]
+}
+
+# The larger of the figures' shares of their targets.
+proc clock_share {figures} {
+  lassign $figures port port_cell slow fast
+  return [expr {max($port / $::port_target, [lindex $slow 0] / [dict get $::spread_targets arrival_max_rise],
+                    [lindex $fast 0] / [dict get $::spread_targets arrival_min_rise])}]
+}
+
+# The clock cells from a register's clock pin to the root, leaf first.
+proc clock_path_cells {cell} {
+  set cells {}
+  set net [[sta::sta_to_db_pin [cell_pin $cell CLK]] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set owner [$driver getInst]
+    set master [[$owner getMaster] getName]
+    if {![regexp {^(BUF|HB|ICG)} $master]} break
+    lappend cells [sta::find_instance [$owner getName]]
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set net [[$owner findITerm $input] getNet]
+  }
+  return $cells
+}
+
+# A register of a branch, for the clock path that its branch shares.
+proc branch_cell {branch} {
+  return [get_cells -of_objects [lindex [dict get $::branch_pins $branch] 0]]
+}
+
+proc clock_line {label figures} {
+  lassign $figures port port_cell slow fast
+  utl::info FLW 992 [format "%s: port skew %.2f ps (%s, target %.2f), branch spread %.2f ps at SS (%s to %s, target %.1f) and %.2f ps at FF (%s to %s, target %.1f)" \
+    $label $port [get_full_name $port_cell] $::port_target [lindex $slow 0] [lindex $slow 1] [lindex $slow 2] \
+    [dict get $::spread_targets arrival_max_rise] [lindex $fast 0] [lindex $fast 1] [lindex $fast 2] \
+    [dict get $::spread_targets arrival_min_rise]]
+}
+
+set clock_figures [clock_figures]
+clock_line "clock arrivals" $clock_figures
+set clock_swaps 0
+while {[clock_share $clock_figures] > 1.0 && $clock_swaps < 20} {
+  lassign $clock_figures port port_cell slow fast
+  set candidates {}
+  if {$port > $port_target} {
+    foreach inst [clock_path_cells $port_cell] { lappend candidates [list $inst faster] }
+  }
+  foreach spread [list $slow $fast] property {arrival_max_rise arrival_min_rise} {
+    if {[lindex $spread 0] <= [dict get $spread_targets $property]} continue
+    foreach inst [clock_path_cells [branch_cell [lindex $spread 2]]] { lappend candidates [list $inst faster] }
+    foreach inst [clock_path_cells [branch_cell [lindex $spread 1]]] { lappend candidates [list $inst slower] }
+  }
+  set before [guard]
+  set best ""
+  set best_share [expr {[clock_share $clock_figures] - 0.01}]
+  foreach candidate [lsort -unique $candidates] {
+    lassign $candidate inst direction
+    set master [get_property $inst ref_name]
+    set next [next_flavor $master $direction]
+    if {$next eq ""} continue
+    replace_cell $inst $next
+    set trial [clock_figures]
+    if {[clock_share $trial] < $best_share && [guard_holds $before [guard]]} {
+      set best [list $inst $master $next]
+      set best_share [clock_share $trial]
+    }
+    replace_cell $inst $master
+  }
+  if {$best eq ""} {
+    utl::warn FLW 994 "no clock cell swap brings the clock arrivals nearer their targets"
+    break
+  }
+  lassign $best inst master next
+  replace_cell $inst $next
+  incr clock_swaps
+  incr swaps
+  set clock_figures [clock_figures]
+  clock_line "clock cell [get_full_name $inst] from $master to $next" $clock_figures
+}
+utl::info FLW 996 "$clock_swaps clock cell swaps"
 
 # Endpoints that miss a target at any corner, ports aside (no cell to swap at an output port's end).
 proc short_endpoints {side target} {
