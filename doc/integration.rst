@@ -41,8 +41,12 @@ budget). The ECO stage balances the gate branches again on sign-off's
 parasitics, with chains of up to three delay buffers, and then delays
 the clocks of registers that capture early by one or two buffers (about
 20 ps each at SS), port registers only while they stay 5 ps inside the
-port skew limit. The closing round that follows swaps no clock tree
-cell. Measured with ``make clock_tree`` on the closing round's database
+port skew limit. The closing round that follows swaps clock buffers and
+gates between threshold-voltage flavors where the port skew or the
+spread of the branch means misses its target after the ECO stage's
+reroute (flow of 8f1c606; four swaps on the final drop). The base's
+database comes from the closing round of eb05dc3, which had no such
+step. Measured with ``make clock_tree`` on the closing round's database
 of the base (flow of 5392572 with the tree step of 19be716, ECO stage of
 095b9d3, closing round of eb05dc3, the flow's extraction):
 
@@ -61,14 +65,14 @@ The mean arrival at the port registers is 418.9 ps at SS, 311.5 ps at
 TT and 251.6 ps at FF.
 
 On the final drop's closing round database (``make final
-REVISION=satd8`` on 7fd77e5 with the tree step of 19be716, ``make
-eco_close REVISION=satd8`` on eb05dc3), the same check measures a mean
-insertion delay of 451.2 ps at SS and 231.9 ps at FF, and branch means
-23.6 ps and 16.5 ps apart (196 branches). Sign-off finds a clock pin
-slew of at most 39.8 ps at TT, and a port skew of 39.1 ps at SS
-(``res_data[82]``; 39.3 ps at TT and 39.8 ps at FF) against 45.45. The
-mean arrival at the port registers is 417.2 ps at SS, 310.9 ps at TT
-and 251.4 ps at FF.
+REVISION=satd8`` on edfa6d2 with its tree of BUFx12, ECO stage of
+af590ee, closing round of 8f1c606), the same check measures a mean
+insertion delay of 432.6 ps at SS and 215.1 ps at FF, and branch means
+24.7 ps and 16.7 ps apart (196 branches). Sign-off finds a clock pin
+slew of at most 43.0 ps at TT, and a port skew of 38.2 ps at SS
+(``res_data[82]``; 38.7 ps at TT and 38.0 ps at FF) against 45.45.
+Sign-off's mean clock arrival at the registers is 401.3 ps at SS, 292.9
+ps at TT and 232.2 ps at FF.
 
 The chip's clock must reach ``clk`` with the driver and within the input
 budget below. Port registers are timed against the mean arrival at the
@@ -199,10 +203,12 @@ takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
 gates of its own, whose test enable is ``scan_en`` like every other
 gate's. The final drop's views go to ``build/satd8/views``. They were
 written by ``make views`` from its closing round's database, as part of
-``make signoff_checks REVISION=satd8`` on the checkout of 77e0b04, whose
-sign-off run passed (SIGNOFF PASS, 29 checks); its own checks
-miss utilization and the placed cell count (both pending), so the drop
-is not signed off. Its timing models have not been compared with the
+``make signoff_checks REVISION=satd8`` on the checkout of 8f1c606, whose
+sign-off run passed (SIGNOFF PASS, 29 checks); of its own checks only
+utilization misses (pending), so the drop is not signed off. Its clock
+tree differs from the base's: BUFx12 below a BUFx24 root, without the
+builder's dummy loads, and four of its clock buffers have other
+threshold-voltage flavors from the closing round. Its timing models have not been compared with the
 base's.
 
 Power
@@ -296,9 +302,10 @@ VSS (mV)                  4.32     9.75     17.10
 ========================  =======  =======  =======
 
 The final drop, with the same grid, feed and macros, gives the same
-worst drop, 1.58% and 9.97 mV at the top-line macros (its ``signoff run
---record`` on the closing round's database of eb05dc3, 117.5 mW), since the worst
-point is set by the macros' power and not by the logic.
+worst drop, 1.58% and 9.96 mV at the top-line macros (its ``signoff run
+--record`` in ``make signoff_checks REVISION=satd8`` on 8f1c606, 113.6
+mW, estimates), since the worst point is set by the macros' power and
+not by the logic.
 
 Note that the sign-off adds the stated macro power (3 mW per 256x32 and
 6 mW per 256x128) to the 3.1 mW that the fakeram Liberty already gives

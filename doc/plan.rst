@@ -755,6 +755,22 @@ that added delay buffers had to route again, and its router stopped among
 the kept wires on pins without an access point (DRT-1231), so it was
 replaced.
 
+Before those mends the round brings the clock arrivals back to their
+limits, since the ECO stage's reroute moves the clock wires too. It
+measures the port register farthest from the mean clock arrival at all
+registers, as sign-off does, and the spread of the gate branches' means
+at SS and FF, as the own clock tree check does. While one misses its
+target (port skew 5 ps inside its 45.45 ps bound, the branch spreads at
+0.9 of the 30 and 20 ps budgets), it tries each clock buffer and gate
+on the clock paths of the farthest port register and of the latest
+branch at the next faster flavor, and those of the earliest branch at
+the next slower one, and keeps the swap that lowers the larger of the
+three figures' shares of their targets most, under the same guard. On
+the final drop of af590ee four such swaps took the port skew from 47.6
+to 37.8 ps and the SS spread from 31.3 to 24.7 ps (run record "Clock
+arrivals in the closing round, and the final drop signed off with its
+BUFx12 tree").
+
 Reset tree
 ~~~~~~~~~~
 

@@ -77,6 +77,7 @@ satd8    edfa6d2    clock tree       -2.5       -0.005      +5.0   --        -- 
 satd8    edfa6d2    global route     -12.9      -0.047      +1.9   0         --   126,722 cells, 55.32%
 satd8    edfa6d2    routed           -20.2      -0.168      -8.9   0         0    flow report; 2 h 2 min, 41.8 GB
 eco      af590ee    ECO+close satd8  +9.1       0           >= 0   0         0    127,771 cells, 55.57%; 0 swaps
+close    8f1c606    clock swaps      +8.4       0           +4.5   0         0    port skew 38.2 ps; 4 swaps
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -153,6 +154,11 @@ their own on the placed databases of 1728d0a (base) and a14982b
 own report after that stage (run record "Tree balance at both corners,
 and the builder's delays").
 
+The close row of 8f1c606 is sign-off's slack check on the final drop's
+closing round database of that commit (ECO stage of af590ee; run
+record "Clock arrivals in the closing round, and the final drop signed
+off with its BUFx12 tree").
+
 The 5392572 rows are the flow's own reports after that stage, on the
 checkout of 5392572 (``make final REVISION=base`` and ``make
 global_route REVISION=satd8``, 8 threads). The eco rows of c20ed10 are
@@ -216,3 +222,7 @@ Records:
 - ``r23_satd8_area.rst``: the final drop signed off on its closing
   round with current pending rows, and its utilization and cell count
   taken to their causes
+- ``r24_satd8_clock_arrivals.rst``: the final drop's database with
+  the BUFx12 tree, its port skew and branch spread after the ECO
+  stage's reroute, the closing round's clock arrival step and the
+  drop's sign-off
