@@ -4,9 +4,14 @@ Caroni-IMD release status
 Release 1.0 is defined as the commit whose ``make signoff`` run, from a
 clean checkout, gives the README's figures for both revisions. No such
 run has been made yet, so release 1.0 is not cut.
-The base half of ``make signoff`` (``SIGNOFF_REVISIONS=base``) was
-started from a clean clone with an empty build/ on 756de3a and had not
-ended when this note was written.
+The base half of ``make signoff`` (``SIGNOFF_REVISIONS=base``, 8
+threads) was started from a clean clone with an empty build/ on 756de3a
+and fast-forwarded to 8f1c606 before its closing round; only
+flow/eco_close.tcl differs between the two among the flow's files. Its
+routed, ECO and closing round databases are byte for byte those of the
+signed-off base, and the closing round's new clock step made no swap
+there. Its sign-off steps had not ended when this note was written, so
+no one-piece run of either half on a single commit is on record.
 
 The README's base figures come from the base's database built stage by
 stage: ``make final`` on 5392572, the ECO stage by ``make eco`` on the

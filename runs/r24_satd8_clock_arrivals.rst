@@ -144,6 +144,34 @@ checkout of 8f1c606, about 58 minutes beside the base's detailed route
 and ECO stage): SIGNOFF PASS, 30 checks passed (the record check
 compares the figures with runs/signoff.csv, 17 of 17).
 
+The base half of make signoff from a clean clone
+------------------------------------------------
+
+``make signoff SIGNOFF_REVISIONS=base NUM_CORES=8`` ran from a clean
+clone with an empty build/, started on 756de3a. Before its closing round
+began, the clone was fast-forwarded to 8f1c606, which differs from
+756de3a in flow/eco_close.tcl alone among the files that the flow reads;
+the running make read that file only when the closing round started.
+Beside the final drop's runs above:
+
+==========================  ==========================  ========================================
+step                        time                        result against the signed-off base
+==========================  ==========================  ========================================
+synthesis to global route   about 55 min                ``3_place.odb`` and ``4_cts.odb`` equal
+                                                        byte for byte; ``5_1_grt.odb`` differs in
+                                                        bytes, with the same report figures
+detailed route              1 h 47 min, 36.0 GB         ``6_final.odb`` equal byte for byte
+ECO stage                   6,694 s by its count        ``6_final.odb`` equal byte for byte;
+                                                        +2.82 / -1.51 ps by its extraction
+closing round (8f1c606)     204 s                       no clock cell swap (port skew 37.15 ps,
+                                                        spreads 18.37 and 13.77 ps); the same four
+                                                        swaps, +5.12 / +2.14 ps; ``6_final.odb``
+                                                        equal byte for byte, GDS bytes differ
+==========================  ==========================  ========================================
+
+Its sign-off steps (``make signoff_checks``) were still running when
+this record was written.
+
 What is still open here
 -----------------------
 
