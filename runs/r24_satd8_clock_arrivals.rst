@@ -188,6 +188,10 @@ What is still open here
   tree each (R flavor at the second level), which raised the mean
   insertion delay at SS by about 5 ps (427.9 to 432.6 ps by the own
   check) and costs nothing against the 500 ps budget here.
-- scripts/layout_picture.py draws this database with one layer filled
-  over the core; routed_satd8.png is reduced from the flow's final
-  report image with ImageMagick instead, as the base's pictures are.
+- scripts/layout_picture.py drew this database with one layer filled
+  over the core: every placed cell has a shape of its own on the
+  OUTLINE layer. The script now draws that layer from the top level
+  only and unfilled, and the macros' M4 obstructions in gray; it drew
+  both closing-round databases readably in about 20 s each.
+  routed_satd8.png stays reduced from the flow's final report image
+  with ImageMagick, as the base's pictures are.

@@ -29,14 +29,24 @@ view.max_hier()
 view.add_missing_layers()
 
 # LAYERS
-# Cell outlines and the upper metals give a readable picture at this size; rails and cell
-# internals are hidden.
-shown = ("M4", "M5", "M6", "M7", "OUTLINE", "PLACEMENT_BLOCKAGE")
+# The upper metals, the outline of the block and the macros' M4 obstructions give a readable
+# picture at this size; rails and cell internals are hidden. Every placed cell has an OUTLINE
+# shape of its own, so that layer is drawn from the top level only and unfilled, or the cells'
+# outlines cover the core. The macros' M4 obstructions are filled in gray.
+shown = ("M4", "M5", "M6", "M7", "PLACEMENT_BLK")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name or properties.name or ""
-    properties.visible = any(name.startswith(prefix) for prefix in shown) or "OUTLINE" in name.upper()
+    properties.visible = any(name.startswith(prefix) for prefix in shown)
+    if "OUTLINE" in name.upper():
+        properties.visible = True
+        properties.upper_hier_level = 1
+        properties.dither_pattern = 1
+    if name.startswith("M4.OBS"):
+        properties.fill_color = 0x606060
+        properties.frame_color = 0x303030
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
