@@ -168,6 +168,14 @@ file                      contents
 - write_timing_model ignores timing derates (the models came out the
   same with and without them). They contain neither the 5% OCV nor the
   10% on the SRAM arcs, so the top must derate the block's arcs itself.
+- Hold inside the block has little margin for a top's flat timing.
+  Sign-off leaves +2.2 ps at FF on the base and +4.5 ps on the final
+  drop, timing the block alone. Flat timing of a block inside a top has
+  been seen to read hold inside the block 4 to 6 ps worse than the block
+  alone (the sign-off command's notes on closing, section "asap7, at
+  20,000 cells and more"). The chip should time hold flat, with the
+  block's netlist and SPEF, and expect misses of that size inside the
+  block. No top was built or timed here.
 - The platform has one set of extraction rules, so one SPEF serves both
   corners.
 - The constraint files are written out resolved on the routed database,
