@@ -191,10 +191,10 @@ models' clock tree delays include the typical load of the SRAM clock
 pins.
 
 The base's views were written by ``make views`` from the closing
-round's database, as part of ``make signoff_checks REVISION=base`` on
-the checkout of eb05dc3 (flow of 5392572, ECO stage of 095b9d3, closing
-round of eb05dc3). That database gives SIGNOFF PASS with nothing
-pending. Outline, pins, macro placement and power grid are frozen for
+round's database, as part of ``make signoff SIGNOFF_REVISIONS=base`` in
+a clean clone of f57cabc, which rebuilt that database byte for byte as
+first built stage by stage (flow of 5392572, ECO stage of 095b9d3,
+closing round of eb05dc3). It gives SIGNOFF PASS with nothing pending. Outline, pins, macro placement and power grid are frozen for
 both revisions since RTL freeze (run record "RTL freeze").
 
 Revisions

@@ -2,32 +2,29 @@ Caroni-IMD release status
 =========================
 
 Release 1.0 is defined as the commit whose ``make signoff`` run, from a
-clean checkout, gives the README's figures for both revisions. No such
-run has been made yet, so release 1.0 is not cut.
-The base half of ``make signoff`` (``SIGNOFF_REVISIONS=base``, 8
-threads) was started from a clean clone with an empty build/ on 756de3a
-and fast-forwarded to 8f1c606 before its closing round; only
-flow/eco_close.tcl differs between the two among the flow's files. Its
-routed, ECO and closing round databases are byte for byte those of the
-signed-off base, and the closing round's new clock step made no swap
-there. Its sign-off steps had not ended when this note was written, so
-no one-piece run of either half on a single commit is on record.
+clean checkout, gives the README's figures for both revisions. Both
+halves in one run take about 12 hours, longer than a run on this
+machine may last, so release 1.0 is not cut.
 
-The README's base figures come from the base's database built stage by
-stage: ``make final`` on 5392572, the ECO stage by ``make eco`` on the
-checkout of 095b9d3, and the ECO closing round, sign-off and the own
-checks by ``make eco_close`` and ``make signoff_checks`` on the checkout
-of eb05dc3, which give SIGNOFF PASS; ``signoff run --release`` on the
-same database passes too. The final drop was routed with its tree of
-BUFx12 (``make final REVISION=satd8`` on edfa6d2), taken through the ECO
-stage by ``make eco_close REVISION=satd8`` on the checkout of af590ee
-and through the closing round of 8f1c606, and signed off with the own
-checks by ``make signoff_checks REVISION=satd8`` on the checkout of
-8f1c606; the README's final-drop figures come from that run, which
-gives SIGNOFF PASS. ``signoff run
---release`` on the same database passes too (own ``--out``, about 58
-minutes at 4 jobs beside the base's ECO stage). One of the drop's own checks
-is not met (below), so the drop is not signed off.
+The base half ran in one piece: ``make signoff SIGNOFF_REVISIONS=base
+NUM_CORES=8`` from a clean clone of f57cabc with an empty build/
+(6 h 10 min, 41.8 GB peak). It gives SIGNOFF PASS and every own check
+passes, and its routed, ECO-stage and closing-round databases are byte
+for byte those of the stage-by-stage build that first signed the base
+off (``make final`` on 5392572, ``make eco`` on 095b9d3, ``make
+eco_close`` and ``make signoff_checks`` on eb05dc3). ``signoff run
+--release`` on that database passed on the checkout of cf0c4ee.
+
+The final drop was routed with its tree of BUFx12 (``make final
+REVISION=satd8`` on edfa6d2), taken through the ECO stage by ``make
+eco_close REVISION=satd8`` on the checkout of af590ee and through the
+closing round of 8f1c606, and signed off with the own checks by ``make
+signoff_checks REVISION=satd8`` on the checkout of 8f1c606; the
+README's final-drop figures come from that run, which gives SIGNOFF
+PASS. ``signoff run --release`` on the same database passes too (own
+``--out``, about 58 minutes at 4 jobs). One of the drop's own checks is
+not met (below), so the drop is not signed off. Its half has not run in
+one piece on one commit.
 
 Verdicts
 --------
@@ -35,9 +32,9 @@ Verdicts
 ====================================  ===========================  =====================================
 configuration                         run                          verdict
 ====================================  ===========================  =====================================
-``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF PASS: 28 checks passed,
-(base)                                ``make signoff_checks``,     nothing pending
-                                      checkout of eb05dc3
+``signoff/caroni_imd.toml``           ``signoff run --record`` in  SIGNOFF PASS: 27 checks passed,
+(base)                                ``make signoff``, clean      nothing pending (``lock`` does not
+                                      clone of f57cabc             apply outside the project's folder)
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF PASS: 29 checks passed
 (base)                                on the same database,
                                       checkout of cf0c4ee

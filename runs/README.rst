@@ -78,6 +78,7 @@ satd8    edfa6d2    global route     -12.9      -0.047      +1.9   0         -- 
 satd8    edfa6d2    routed           -20.2      -0.168      -8.9   0         0    flow report; 2 h 2 min, 41.8 GB
 eco      af590ee    ECO+close satd8  +9.1       0           >= 0   0         0    127,771 cells, 55.57%; 0 swaps
 close    8f1c606    clock swaps      +8.4       0           +4.5   0         0    port skew 38.2 ps; 4 swaps
+full     f57cabc    signed off       +5.1       0           +2.2   0         0    clean clone, 6 h 10 min
 =======  =========  ===============  =========  ==========  =====  ========  ===  ==========================
 
 The ``full`` rows of the placement, clock tree and global route come from the flow's
@@ -226,3 +227,6 @@ Records:
   the BUFx12 tree, its port skew and branch spread after the ECO
   stage's reroute, the closing round's clock arrival step and the
   drop's sign-off
+- ``r25_base_make_signoff.rst``: the base signed off by one ``make
+  signoff SIGNOFF_REVISIONS=base`` from a clean clone, its databases
+  equal byte for byte to the stage-by-stage build
