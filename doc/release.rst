@@ -13,7 +13,8 @@ passes, and its routed, ECO-stage and closing-round databases are byte
 for byte those of the stage-by-stage build that first signed the base
 off (``make final`` on 5392572, ``make eco`` on 095b9d3, ``make
 eco_close`` and ``make signoff_checks`` on eb05dc3). ``signoff run
---release`` on that database passed on the checkout of cf0c4ee.
+--release`` on that database passes (29 checks, on the checkouts of
+cf0c4ee and f77c7d4; 21 min at 12 jobs on the latter).
 
 The final drop was routed with its tree of BUFx12 (``make final
 REVISION=satd8`` on edfa6d2), taken through the ECO stage by ``make
@@ -37,7 +38,7 @@ configuration                         run                          verdict
                                       clone of f57cabc             apply outside the project's folder)
 ``signoff/caroni_imd.toml``           ``signoff run --release``    SIGNOFF PASS: 29 checks passed
 (base)                                on the same database,
-                                      checkout of cf0c4ee
+                                      checkout of f77c7d4
 ``signoff/caroni_imd_satd8.toml``     ``signoff run --record`` in  SIGNOFF PASS: 29 checks passed
 (final drop)                          ``make signoff_checks``,
                                       checkout of 8f1c606

@@ -64,11 +64,17 @@ Own checks
 - Model tests (36), the four-state run (3 results, 3,020 cycles) and
   ``make views`` passed.
 
+Release run
+-----------
+
+``signoff run -j 12 --release`` with its own ``--out``, on the same
+database in the project's folder on f77c7d4, gave SIGNOFF PASS with 29
+checks passed (``lock`` and ``record`` among them) in 21 min 17 s, 13.1
+GB.
+
 What was not done
 -----------------
 
 - The final drop's half did not run. Both halves take about 12 hours
   one after the other, longer than a run on this machine may last, and
   the detailed routes and ECO stages of the two cannot overlap in 48 GB.
-- ``signoff run --release`` was not repeated on this run; it passed on
-  the same database on cf0c4ee.
