@@ -24,9 +24,6 @@ Clock and reset
   in which ``rst_n`` is low. After reset the command stream restarts with
   a fresh word, and the originals stream with the first beat of the next
   accepted descriptor.
-- Counting the first edge that samples ``rst_n`` high as edge 0, a command
-  word can be taken from edge 4. ``orig_ready`` rises once a descriptor
-  has been accepted.
 - The top line, left column and corner keep their contents through reset.
   Writes still in the port stages or slots are lost, and so are their
   credits.
@@ -102,13 +99,6 @@ the 10 ns period. The neighbor port leaves the block only 318 ps, so the
 transform and reconstruction stage must meet its own share of that loop
 as budgeted.
 
-- ``cmd_ready`` is low in the cycle after every accepted word, and while a
-  descriptor waits, so commands arrive at most every second cycle.
-- ``orig_ready`` runs at full rate while the run of the accepted
-  descriptor is open.
-- ``res_valid`` and ``res_data`` come from the output register of a
-  two-entry result queue.
-
 Neighbor writer
 ---------------
 
@@ -118,14 +108,8 @@ Neighbor writer
 - The writer's credit counter must be counting by cycle 16. Its reset can
   therefore be released up to 15 cycles after the block's, and no later.
 - Every write uses one credit and returns exactly one, also when it is
-  discarded. The credit leaves at the edge that stores the write.
-- A write passes two register stages before it enters one of the four
-  slots. Counting the edge that takes the write as edge 0, its credit
-  pulse is on ``nbr_credit`` after edge 3 for a left-column, corner or
-  discarded write and after edge 4 for a top-line write, when no write
-  waits ahead and no reference read collides.
-- A top-line write holds the store for 2 cycles and any other write for
-  one, so top-line writes are stored at most every second cycle.
+  discarded. Its credit timing is given in the interface specification
+  (Neighbor writes).
 - A write can wait behind a reference read and keeps its credit while it
   waits. A reference read wins after it has lost four cycles in a row.
 - The writer must not change a sample that an accepted CU reads until that
@@ -205,11 +189,12 @@ rows, taps and supply grid (``make check_frozen`` on the final drop's
 floorplan passed against the base's). They differ in the cost path:
 the final drop adds ``imd_had8`` and ranks CUs of 8x8 and larger on 8x8
 SATD, so the result's modes and flags can differ, while the cost field
-stays a 4x4 cost (interface specification, 8x8 SATD). The 16x16 sweep
-takes 2,146 cycles against 2,139, and a DT-enabled 16x16 CU 3,659 against
-3,540. The final drop also writes its 8x8 block store through five clock
-gates of its own, whose test enable is ``scan_en`` like every other
-gate's. The final drop's views go to ``build/satd8/views``. They were
+stays a 4x4 cost (interface specification, 8x8 SATD). Its sweep and
+every cost pass of its search take 7 cycles more, within the bounds of
+the interface specification (Throughput). The final drop also writes its
+8x8 block store through five clock gates of its own, whose test enable
+is ``scan_en`` like every other gate's. The final drop's views go to
+``build/satd8/views``. They were
 written by ``make views`` from its closing round's database, as part of
 ``make signoff_checks REVISION=satd8`` on the checkout of 8f1c606, whose
 sign-off run passed (SIGNOFF PASS, 29 checks); of its own checks only

@@ -73,14 +73,14 @@ The sender must keep W and H within 4 to 64 and the aspect ratio within
 4:1. A descriptor outside these bounds gives an undefined result.
 
 Lambda and QP (type 1): bits 15..0 lambda (unsigned), bits 21..16 QP
-(0 to 63).
+(0 to 63). Bits 59..22 are ignored.
 
 Mode-rate table word (type 2): bits 59..56 give the word index j (0 to 9),
 and bits 8i+7..8i (i = 0 to 6) give the rate R[7j+i] of mode 7j+i. Entries
 with an index above 64 are ignored.
 
 DT control (type 3): bit t-1 enables split type t (t = 1 to 6), and bits
-8t+5..8t-2 give its split rate S[t].
+8t+5..8t-2 give its split rate S[t]. Bits 59..54 are ignored.
 
 After reset, lambda, QP, the rate table, the split enables and the split
 rates are all zero.
@@ -95,10 +95,12 @@ configuration that was accepted before its descriptor.
 The block holds one CU in flight and one accepted descriptor that waits.
 While a descriptor waits, ``cmd_ready`` is low whatever the next word is.
 ``cmd_ready`` is also low in the cycle after every accepted word, so the
-command stream takes at most one word every two cycles.
+command stream takes at most one word every two cycles. In every other
+cycle from edge 4 after reset, ``cmd_ready`` is high.
 The waiting CU starts when the CU in flight has finished its derived-tree
-search and all of the waiting CU's originals are stored. It then takes the
-live configuration as its own. Results leave in descriptor order.
+search and put its result into the two-entry result queue, and all of the
+waiting CU's originals are stored. It then takes the live configuration
+as its own. Results leave in descriptor order.
 
 Originals
 ---------
@@ -106,8 +108,10 @@ Originals
 The i-th accepted descriptor owns the i-th run of W*H/16 originals beats.
 ``orig_ready`` stays low until the descriptor that owns the next beat has
 been accepted. The sender must therefore never hold back a descriptor
-until its originals have been taken. Originals of one CU may arrive at any
-time after its descriptor, also during the sweep of the CU before it.
+until its originals have been taken. ``orig_ready`` is high from the third
+edge after the one that accepts the descriptor until the last beat of its
+run is taken. Originals of one CU may arrive at any time after its
+descriptor, also during the sweep of the CU before it.
 
 The beats of a CU are 4x4 blocks in this order:
 
@@ -142,6 +146,13 @@ A top-line write with a of 1152 or more, and any write with sel 3, is
 discarded. Every write, discarded or not, returns exactly one credit.
 A credit is returned only after the write is stored, so a write is seen
 by every CU whose descriptor is accepted after its credit returns.
+
+Counting the edge that takes a write as edge 0, its credit pulse is on
+``nbr_credit`` after edge 3 for a left-column, corner or discarded write
+and after edge 4 for a top-line write, when no write waits ahead and no
+reference read collides. A top-line write holds the store for 2 cycles
+and any other write for one, and a write that waits is stored as soon as
+the store has finished the one ahead.
 
 The writer must not change a sample that an accepted CU reads until that
 CU's result has been taken. A CU at X = 4x and Y = 4y reads the top line
@@ -449,12 +460,16 @@ Throughput
 ----------
 
 A CU sweep predicts 65 modes at 8 samples per cycle, so it takes
-65 * W * H / 8 cycles plus the fill of the pipeline and the reference
-build. On back-to-back 16x16 CUs with the search off, results leave every
-2,200 cycles or less (figure ``sweep16_cycles``). The search adds, for each
-part, 4 * Wp * Hp / 8 cycles of costing, then the band prediction and at
-most 20 cycles to the next part's first prediction. The testbench measures
-the total for 16x16 CUs with every split type on (figure ``dt16_cycles``).
+65 * W * H / 8 cycles plus a fill of at most 53 cycles (60 in the satd8
+revision) when no neighbor write collides with the reference build. Each
+of the nine top-line reads of the reference build can lose up to four
+cycles to writes. On back-to-back 16x16 CUs with the search off, results
+leave every 2,200 cycles or less (figure ``sweep16_cycles``). The search
+adds, for each part, 4 * Wp * Hp / 8 cycles of costing, then the band
+prediction and at most 20 cycles to the next part's first prediction. On
+back-to-back 16x16 CUs with every split type enabled, results leave every
+3,540 cycles or less (3,659 in the satd8 revision) when no neighbor write
+collides with the reference build (figure ``dt16_cycles``).
 
 Reset
 -----
@@ -462,9 +477,10 @@ Reset
 ``rst_n`` resets the whole block, and must be low for at least 4 cycles.
 Counting the first rising edge that samples ``rst_n`` low as edge 1, the
 block shows ``cmd_ready`` and ``orig_ready`` low, ``res_valid`` low and no
-credit at every edge from edge 3 until it is ready again. Both readies
-return high within 8 cycles of the first rising edge that samples
-``rst_n`` high. Every transfer in flight is lost:
+credit at every edge from edge 3 until it is ready again. Counting the
+first rising edge that samples ``rst_n`` high as edge 0, ``cmd_ready`` is
+high from edge 4, and ``orig_ready`` rises as given in Originals. Every
+transfer in flight is lost:
 the CUs accepted, the originals, the queued results and the writes in
 slots.
 

@@ -485,9 +485,10 @@ total fill                                         48
 
 This gives about 2,128 cycles from result to result on back-to-back CUs
 with the search off. The testbench measured 2,139 (``sweep16_cycles``, CI
-run of commit b7cf92b), 61 cycles inside the goal. The reference build makes
-nine top-line reads, and each can lose at most four cycles to writes, so
-the worst case is about 2,175 cycles. The next CU's arrays are built only after
+run of commit b7cf92b), 61 cycles inside the goal. With the fill bound
+and the cycles that the reference build can lose to writes (interface
+specification, Throughput), the worst case at 16x16 is 2,080 + 53 + 36 =
+2,169 cycles. The next CU's arrays are built only after
 the current CU's search, because there is one set of arrays. The
 testbench measures the period as ``sweep16_cycles``.
 
@@ -559,8 +560,7 @@ The macros have no write mask. A 4-sample write always covers parts of
 two consecutive words, which lie in two macros, so ``imd_nbr`` reads both
 words, merges the new samples and writes both back in the next cycle. The
 store works on one slot at a time in arrival order, and two writes to one
-word can never overlap. A top-line write holds the store for 2 cycles,
-and a left-column, corner or discarded write for one.
+word can never overlap.
 
 A reference read uses all six macros, so it collides with every
 read-modify-write cycle. The write wins, except that a reference read
@@ -576,18 +576,16 @@ The write port has two register stages ahead of the four slots. The
 first stage splits the top-line address (a = 9b + c, with the divide by 9
 on its own), and the second decodes the first macro and aligns the
 samples into slot entries. Counting the edge that takes the write as
-edge 0, the entry is in its slot after edge 2. When no write waits ahead
-and no reference read collides, ``nbr_credit`` is high after edge 3 for a
-left-column, corner or discarded write and after edge 4 for a top-line
-write. The credit leaves at the edge that stores the write.
+edge 0, the entry is in its slot after edge 2. The credit leaves at the
+edge that stores the write, which gives the credit timing of the
+interface specification (Neighbor writes).
 
-Command and originals ports
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Command port
+~~~~~~~~~~~~
 
 ``cmd_ready`` is low in the cycle after every accepted word, because a
 word's type is known only once it is registered and a descriptor must
-close the port before the next word. ``orig_ready`` runs at full rate
-and falls at the edge that takes the last beat of a run.
+close the port before the next word.
 
 Originals
 ~~~~~~~~~
@@ -794,9 +792,9 @@ low for its minimum of 4 cycles, every flop is cleared by the last edge
 that samples it low. The tests use exactly 4.
 
 We count the release from the first edge that samples ``rst_n`` high as
-edge 0. The three stages fall at edges 0, 1 and 2, ``cmd_ready`` is set
-at edge 3 and a command can be taken at edge 4. ``orig_ready`` rises
-once a descriptor has been accepted.
+edge 0. The three stages fall at edges 0, 1 and 2, and ``cmd_ready`` is
+set at edge 3, so a command can be taken from edge 4 as the interface
+specification (Reset) gives.
 
 The left column, the corner and the top line keep their contents through
 reset. A top-line write-back writes both of its words at one edge, so a
